@@ -1,0 +1,188 @@
+======================
+Design Review Record
+======================
+
+-----------
+Heinola-WDP
+-----------
+
+
+1 Review
+========
+
+The plan was reviewed before design work by engineers who had no part in
+it and who were given only the requirements and the plan. Each finding
+came with a case worked through the plan step by step, and the plan was
+fixed before the RTL was written. A second review of the revised protocol
+found the cases R2-1 to R2-5. The current plan and specification are the
+Design Plan and the Interface Specification.
+
+
+2 Findings
+==========
+
+The table below lists each finding with its failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. Bench
+runs are named by their plusarg, and the testbench lists them. A case is
+covered only once its run passes, and this record claims no pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A merge overwrote the drain's corrected register. With an issue in
+       cycle 0 and a merge granted in the free cycle 2, the second DFI cycle
+       of the issue carried the merge's words 2 and 3 under the issue's
+       check bits, and at full drain rate this hit each burst while a merge
+       was waiting.
+     - high
+     - The merge has its own read, correction and decoder stages. Transcode
+       loads a second-half register beside the macro in cycle 4, and only
+       an issue loads the DFI write registers.
+     - bench runs merge_stress and workload
+   * - DR-2
+     - The pin order gave each word a mask nibble, but each word has a mask
+       byte, so 32 mask pins had no position.
+     - medium
+     - Each word is laid out as eight data bytes, its check byte and, for
+       writes, its mask byte, interleaved between the channels (1,216 wide
+       pins).
+     - pin-order check of the floorplan check script
+   * - DR-3
+     - An uncorrectable old burst was merged and encoded with valid check
+       bits. A two-bit link error in the old data of a slot was parked,
+       merged and sent to DRAM as clean data, and the same encode hid an
+       ingress double error in a masked burst.
+     - high
+     - An uncorrectable old burst is not written back. The merge reports
+       ``chC_merge_err`` and the slot may be merged again. An uncorrectable
+       new word keeps poisoned check bits (XOR 8'h03) through the merge.
+     - bench run errors, and the slot and merge protocol model (make model)
+   * - DR-4
+     - Read data in flight across a reset was paired with notices sent after
+       it. With eight reads outstanding, a short reset emptied the FIFO and
+       a new merge notice took a burst from before the reset. A burst that
+       arrived from its second half on misframed all later bursts.
+     - high
+     - A quiet window holds ``chC_rdcmd_ready`` low after release. Data
+       that finds the FIFO empty is dropped and counted, and framing
+       restarts after the window.
+     - bench run reset
+   * - DR-5
+     - The write-back reservation came one cycle late. With a grant in cycle
+       m and the write-back in m+4, the burst accepted in cycle m, whose
+       ready was set in m-1, landed in m+4 and was lost.
+     - high
+     - The merge has a fixed depth with its queue write at the end of cycle
+       m+5, and ``chC_wr_ready`` is low in cycle m+1.
+     - the queue-port model (make model), and bench run merge_stress
+   * - DR-6
+     - Ports took transfers in the first reset cycles, and the issue port
+       could not refuse at all. Behind a two-level reset tree, a ready
+       loaded while the leaves were released was high in the cycle they
+       cleared, so a burst was taken and wiped. An issue sent during reset
+       was lost.
+     - high
+     - Ready and acknowledge registers are reset from the tree level ahead
+       of the leaves. ``chC_issue_ready`` was added, which brings the north
+       pins to 1,300. Operation after scan shift starts with a full reset.
+     - bench run reset, with a transfer offered on every port in every
+       reset cycle and in the first cycle after release
+   * - DR-7
+     - Control outputs were unknown after reset: error flags, merge slot,
+       ``reg_rdata`` and the chain ends on ``scan_out``.
+     - medium
+     - Every narrow control output is reset, a gated bank's clock gate is
+       open during reset, and every chain ends on a reset flip-flop.
+     - the four-state reset simulation, and the scan shift simulation of
+       every chain
+   * - DR-8
+     - The logic bands of the first floorplan could not hold their logic,
+       with 20 um of height in each half for about 3,000 um\ :sup:`2` of
+       cells, 135% of the raw row area.
+     - medium
+     - The columns beside the macro and the SRAM rows are logic regions,
+       sized from the synthesized area of each unit.
+     - first placement density and congestion maps (runs/)
+   * - DR-9
+     - The outline assumed 0.13 um\ :sup:`2` for each cell, which leaves
+       too little for the logic cells once the scan flops are counted. The
+       registers and the XOR trees put the mean near 0.16 um\ :sup:`2`.
+     - medium
+     - The plan uses 0.16 um\ :sup:`2`, about 8,000 um\ :sup:`2` of cells
+       and a core near 228 x 137 um, and the outline is taken from the
+       first synthesis.
+     - first synthesis report (runs/)
+   * - DR-10
+     - The output budgets were said to leave out the clock insertion delay.
+       That part does not hold, because port delays count from the mean
+       clock arrival, so the insertion cancels. The register-to-register
+       budget did leave out the scan flop setup (51 to 56 ps at SS), and
+       the port budgets left out the clock path's variation.
+     - medium, in part
+     - Register to register is budgeted at about 730 ps, and the ports
+       carry the clock variation. The insertion delay needs no change.
+     - placed timing at SS with scan flops (runs/)
+   * - DR-11
+     - The PHY macro's M4 supply pins could not be reached by regular M6
+       straps, because both layers run horizontally and M5 is blocked over
+       the macro.
+     - medium
+     - The grid script finds each supply strip, lays an M6 strap of the
+       same net over it and joins them with V4 and V5 arrays. The macro's
+       obstruction leaves M5 open over the strips.
+     - grid and IR checks of sign-off, with 12 mW for each macro, and the
+       unconnected-supply check of the CI flow
+   * - R2-1
+     - An uncorrectable old burst could lock a slot for good. A retried
+       merge failed again, an issue was forbidden and so was a new write.
+     - high
+     - After any merge error the scheduler may send another merge notice
+       or write the slot again. The slot state FAILED allows both.
+     - bench run errors, in which a merge fails twice and the slot is then
+       written again and issued
+   * - R2-2
+     - The quiet window could end while old read data was still arriving,
+       because nothing bounded the read latency.
+     - high
+     - Rule 2 bounds the last data cycle of a read to 120 cycles after its
+       notice was accepted, and the quiet window is 128 cycles.
+     - bench run reset
+   * - R2-3
+     - Neither check matrix nor the bit mapping was defined, so the block,
+       the reference model and the testbench had nothing common to follow.
+     - high
+     - Fixed in part. Both matrices and the mapping are defined in the
+       Interface Specification, and the block, the reference model and the
+       testbench follow them. Their confirmation against the scheduler's
+       specification and the DRAM datasheet is open, because those
+       documents are not available.
+     - bench runs workload and errors against the reference model, and no
+       test for the open part
+   * - R2-4
+     - Two masked writes to one DRAM address can lose bytes. The second
+       merge reads the old burst before the first merged burst reaches
+       DRAM, and the block sees no addresses.
+     - high
+     - Fixed in the specification as a scheduler rule. A merge read goes
+       out only after every older write to that address was issued, and no
+       younger write is issued before the merged slot. The block cannot
+       check this.
+     - none, since no block test can see it
+   * - R2-5
+     - A registered ``chC_rdcmd_ready`` cannot depend on whether the notice
+       in the same cycle is a merge, so the planned ready rule could not be
+       built.
+     - high
+     - The ready covers only the read-command FIFO. The scheduler keeps at
+       most ``MERGE_ENTRIES`` merges outstanding, counted to
+       ``chC_merge_valid``, and the entry is freed before that pulse. A
+       merge notice that finds no free entry is a violation (MERGE_FULL),
+       counted and logged, and its data is dropped.
+     - bench runs full and protocol

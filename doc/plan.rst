@@ -1,0 +1,480 @@
+===========
+Design Plan
+===========
+
+-----------
+Heinola-WDP
+-----------
+
+
+1 Design
+========
+
+Heinola-WDP is the link-ECC write and read data path of one LPDDR5X-8533
+controller instance. It serves two x16 channels and is built flat in ASAP7
+as the module ``wdp``, with one clock of 1.067 GHz (937 ps), eighteen
+two-clock SRAMs and two PHY DFI data-path macros. The scheduler partition
+abuts the north edge and the PHY analog slice abuts the south edge. What is
+seen at the ports and registers is defined in the Interface Specification,
+and this plan adds the structure, floorplan, clocking and budgets behind it.
+The tools that run each step of the flow, and their versions, are listed in
+``tools/README.rst``.
+
+The targets of the specification are listed below.
+
+==================================  ==============================================
+Target                              Value
+==================================  ==============================================
+Clock                               1.067 GHz (937 ps), register port included
+Scan shift clock                    100 MHz
+Size                                about 50,000 cells, 18 SRAMs, 2 PHY macros
+Setup corner                        SS, 0.63 V, 100 C
+Hold corners                        SS and FF
+On-chip variation                   5%
+Uncertainty                         28 ps setup, 8 ps hold
+North port delay                    375 ps in and out
+West port delay                     470 ps in and out
+Outline                             rectangle about 5:3, long edges north and south
+Starting utilization                52%
+Routing layers                      M1 to M7 signal, M8 and M9 power
+SLVT share                          at most 25% of cells
+Static IR drop                      at most 3% of 0.70 V (21 mV) on each rail
+Write issue to first DFI beat       at most 5 cycles at the macro pin
+Macro read data to scheduler port   at most 6 cycles
+==================================  ==============================================
+
+
+2 Units
+=======
+
+The RTL has one module per file. The top holds the reset tree, the register
+block and two ``wdp_channel`` instances, and each channel holds the units
+below.
+
+=======================  =====================================================================
+Module                   Function
+=======================  =====================================================================
+``wdp``                  top, reset tree, register block, two channels
+``wdp_channel``          one channel
+``wdp_ingress``          north input registers, transit stage, fabric check and correction
+``wdp_queue``            five 128x64 SRAMs, slot states, issue register, port arbitration
+``wdp_read_tracker``     read-command FIFO (32 entries), merge tracker (``MERGE_ENTRIES``)
+``wdp_merge``            four 64x64 SRAMs, merge read and correction stages, byte select,
+                         fabric encode, queue write-back
+``wdp_transcode``        queue read data, fabric correction, link encode, DMI placement,
+                         second-half register, DFI write registers
+``wdp_read_return``      DFI read capture, burst assembly, link correction, fabric encode,
+                         north output registers
+``wdp_regs``             register port, enables, counters, first-error logs
+``secded_72_64_enc``     fabric encoder, also used for syndromes
+``secded_72_64_dec``     fabric correction from a registered syndrome
+``link_136_128_enc``     link encoder, also used for syndromes
+``link_136_128_dec``     link correction from a registered syndrome
+``sram_2c_128x64``       wrapper of ``fakeregfile_128x64``
+``sram_2c_64x64``        wrapper of ``fakeregfile_64x64``
+``clock_gate``           wrapper of ``ICGx1_ASAP7_75t_R``
+``phy_dfi_dp``           ports-only stub of the PHY macro for synthesis
+=======================  =====================================================================
+
+The decoders take the syndrome as an input, so that each pipeline can
+register it between the encoder tree and the correction.
+
+``MERGE_ENTRIES`` is the sizing parameter. It is planned at 32 and may be
+set from 16 to 48. It is chosen after the first synthesis so that the cell
+count comes nearest 50,000, and it is never used to pad or trim the
+function. Section 10.3 estimates its weight.
+
+
+3 Memories
+==========
+
+Each channel has the memories below. Both clock pins of every SRAM are on
+``clk``, and ``wmask_in`` is tied high because every write is a full word.
+
+==============  ======================  ===========  =====  ============  ==================================
+Group           Macro                   Size (um)    Count  Address       Word
+==============  ======================  ===========  =====  ============  ==================================
+Write queue     ``fakeregfile_128x64``  8.36 x 33.6  5      slot          data words 0 to 3, then
+                                                                          {check bits, mask}
+Merge buffer    ``fakeregfile_64x64``   8.36 x 28.0  4      tracker       old data words 0 to 3
+                                                            entry
+==============  ======================  ===========  =====  ============  ==================================
+
+The SRAM views are typical only (clock to data 218 ps, setup and hold
+50 ps). They are derated by 10% at the slow and fast corners, and any
+figure that rests on them is an estimate. A read and a write of one address
+in the same cycle never happen by design (Interface Specification, section
+8), and the simulation model returns X for one, so that a test would show
+it.
+
+
+4 Pipelines
+===========
+
+Cycle 0 is the cycle in which the event is at the named pin. The tables
+give the register stages of each path.
+
+4.1 Ingress
+-----------
+
+The ingress path keeps the check and correction away from the north port
+registers, and its transit stage carries the burst from the north band
+towards the queue row.
+
+=====  ==============================================================
+Cycle  Ingress stage
+=====  ==============================================================
+0      port register (slot, data, check bits, mask, valid)
+1      transit register
+2      syndrome register, four syndromes beside the data
+3      corrected register
+4      queue write, sampled by the SRAMs at the end of the cycle
+=====  ==============================================================
+
+4.2 Write drain
+---------------
+
+The write drain has a fixed latency of 5 cycles, which is the limit.
+
+=====  ==============================================================
+Cycle  Drain stage
+=====  ==============================================================
+0      issue at the north port, captured by the issue register
+1      issue register drives the queue read address
+2      SRAM read, read data register beside the queue
+3      fabric syndrome and correction, corrected register
+4      link encode of both lanes, DMI placement, first half into the
+       DFI write registers and second half into the second-half
+       register, both beside the macro
+5      first DFI cycle at the macro pins
+6      second DFI cycle from the second-half register
+=====  ==============================================================
+
+Issues two cycles apart therefore keep the DFI write data continuous. Only
+an issue loads these registers, and the merge has stages of its own.
+
+4.3 Read return
+---------------
+
+The read return takes 5 cycles from the first DFI read cycle to the
+scheduler's port, one under the limit of 6. The spare cycle is kept for the
+transit from the south macro to the north port.
+
+=====  ==============================================================
+Cycle  Read return stage
+=====  ==============================================================
+0      first DFI read cycle at the macro pins (valid 220 ps after the
+       macro clock pin), captured
+1      second DFI read cycle captured, burst assembled, FIFO head taken
+2      link syndromes of both lanes and fabric check bits of the raw
+       data, in parallel
+3      link correction, fabric check bits patched by the column of
+       the corrected bit, flags
+4      transit to the north output registers, or merge-buffer write
+5      ``chC_rd_*`` driven from the north output registers
+=====  ==============================================================
+
+4.4 Merge loop
+--------------
+
+A merge runs when a tracker entry holds its old data and the issue register
+is empty. Its depth is fixed, so that its queue write can be reserved on the
+registered ``chC_wr_ready`` in time.
+
+=====  ==============================================================
+Cycle  Merge stage
+=====  ==============================================================
+m      grant, queue and merge-buffer read addresses
+m+1    merge read registers (five queue words, four buffer words),
+       ``chC_wr_ready`` low
+m+2    fabric syndrome and correction of the four new words
+m+3    byte select by mask, fabric encode, poison
+m+4    write-back register
+m+5    queue write of all five SRAMs, entry freed
+m+6    ``chC_merge_valid``
+=====  ==============================================================
+
+4.5 Queue ports
+---------------
+
+The queue read port gives an issue absolute priority, and a merge takes a
+cycle in which the issue register is empty. The queue write port gives the
+merge write-back priority, but the two never meet, because the ingress burst
+that would land in cycle m+5 is the one offered in cycle m+1, when
+``chC_wr_ready`` is low. A masked write therefore costs one extra queue pass
+and one ingress cycle. Ingress otherwise takes one burst per cycle and the
+drain sends one every two cycles.
+
+
+5 Clocks, reset and modes
+=========================
+
+5.1 Clock
+---------
+
+``clk`` enters at the middle of the west edge and drives all registers,
+both clock pins of each SRAM and both macros. There is no other clock and
+no crossing. Clock gates (``clock_gate``) sit on the wide data register
+banks, one gate for each bank and enable. Each gate's enable is the bank's
+load enable OR the unit's leaf reset, so that a gated bank is clocked
+during reset, and its test enable is ``scan_en``.
+
+5.2 Reset
+---------
+
+``rst_n`` is synchronous and active low, because no ASAP7 scan flip-flop has
+an asynchronous reset. It is registered at the west edge
+(``reset_west_q``, level 0) and fanned out by a register tree. Level 1 has
+one register for each channel and one for the register block, and level 2
+has one register for each unit. The leaves take a synchronous active-high
+reset from level 2. The ready and acknowledge registers take theirs from
+level 1, one cycle ahead of the leaves, so that they are low in every cycle
+in which a unit is in reset and rise in the first cycle after release.
+Slot states, tracker, FIFOs, counters, logs, valid bits and narrow
+outputs are reset. Wide data registers and the SRAM contents are
+not.
+
+5.3 Modes
+---------
+
+The block has the two modes below.
+
+=========  ===========  ===========  ==================================================
+Mode       ``scan_en``  Clock        Use
+=========  ===========  ===========  ==================================================
+func       0            937 ps       functional operation
+shift      1            10 ns        scan shift, with every clock gate open
+=========  ===========  ===========  ==================================================
+
+After scan shift, functional operation starts with a full reset.
+
+5.4 Scan
+--------
+
+Each flip-flop is a mux-D scan flop of the SDFH family. Its output is
+``QN``, so each chain inverts at every stage, and the shift simulation must
+follow that. The flops are swapped after the floorplan, and the 16 chains
+are stitched by location after the first global placement. Each chain
+starts and ends near the west edge and ends on a reset flip-flop, so that
+``scan_out`` is known after reset. SRAMs and macros are not in the chains.
+With the register estimate of section 10.1 each chain holds about 850
+flops.
+
+
+6 Clock tree
+============
+
+The tree is built from the west-edge clock pin to about 14,000 register
+sinks, 36 SRAM clock pins and 2 macro clock pins. Until the first tree gives
+its figure, the budgets of section 9 assume an insertion delay of about
+200 ps, whose 5% variation (10 ps) counts against the ports.
+
+The PHY macro's Liberty view carries its internal clock insertion of 90 ps
+as clock-tree-path arcs. The tree therefore reaches the macro clock pins
+about 90 ps before the register sinks, and the macro's internal registers
+are clocked with the rest of the block.
+
+The SRAM clock pins are taken off the leaf level about 55 ps early, which is
+their hold time of 50 ps with the 10% derate. The exact offset is set from
+the first tree. The early clock removes most hold buffers on the 1,424 timed
+SRAM inputs (address, enables and write data of 18 SRAMs) and gives the
+SRAM read paths the same margin back.
+
+
+7 Floorplan
+===========
+
+7.1 Arrangement
+---------------
+
+Channel 0 takes the west half and channel 1 the east half, as its mirror
+image. Both PHY macros keep orientation R0, so that their PHY-side pins
+keep their order under the south ports. The vertical stack of one half is
+listed below, from south to north. The heights are the plan's estimates,
+and the band and column sizes are taken from the synthesized area of each
+unit.
+
+====================================  ============  ==================================================
+Region                                Height (um)   Content
+====================================  ============  ==================================================
+PHY macro and halo                    34            macro centred in its half, flush with the core
+DFI band                              about 6       DFI write and read capture registers
+Queue row                             33.6          five 128x64 SRAMs
+Merge-buffer row                      28.0          four 64x64 SRAMs
+Logic band                            about 20      ingress, merge and tracker logic
+North band                            about 15      port registers under their pins
+====================================  ============  ==================================================
+
+The columns beside the macro and the queue row hold transcode and read
+return logic. The columns beside the merge-buffer row, with the logic band
+above it, hold ingress, merge and tracker logic. The register block stands
+near the middle of the west edge, under its pins.
+
+The SRAM pins are on one long edge, on M4. The SRAMs of a row are placed in
+mirrored pairs that face a shared pin channel of 6 to 8 um, and soft
+placement blockages keep logic out of those channels. With 7 um channels
+the queue row is 5 x 8.36 + 3 x 7 = 62.8 um wide (the fifth SRAM has a
+channel of its own) and the merge-buffer row 4 x 8.36 + 2 x 7 = 47.4 um,
+which leaves columns of about 25 um on each side of the queue row within
+the 114 um half. Outside the macro, its halo and the two rows, a half keeps
+114 x 137 - 68 x 34 - 62.8 x 33.6 - 47.4 x 28.0 = about 9,900 um\ :sup:`2`
+for about 4,000 um\ :sup:`2` of cells, a local density near 40%. The PHY macro has a 4 um halo, and no block routing is
+allowed on M1 to M5 over it except above its M4 supply strips.
+
+7.2 Pins
+--------
+
+The pins are placed by a script that finds them by query. Their edges and
+layers are listed below.
+
+======  =====  =========================  ======================================================
+Edge    Pins   Layers                     Content
+======  =====  =========================  ======================================================
+North   1,300  M5 and M7 alternately      1,216 wide pins in byte-interleaved order, 84 control
+West    110    M4 and M6 alternately      clock, reset, register port, scan
+South   580    M5                         PHY-side pins of both macros
+======  =====  =========================  ======================================================
+
+The 1,300 north pins over a 228 um edge average one every 175 nm, which is
+650 pins on each of M5 (48 nm pitch) and M7 (64 nm pitch), one pin in about
+seven M5 tracks and five M7 tracks. The byte-interleaved order puts both
+channels' copies of a byte side by side, so each wide bus fans out across
+the block from the north band to its channel's SRAMs and macro.
+
+
+8 Power grid
+============
+
+The grid has M1 and M2 follow-pin rails, M5 and M6 straps over the logic and
+SRAMs, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS
+pins. M7 carries signals, so the grid crosses it only in via stacks. The
+SRAM supply pins on M4 are joined from M5.
+
+The PHY macro's supply pins are horizontal M4 strips along its two long
+edges, parallel to M6, so no regular M6 strap can reach them through the
+M5 obstruction. The grid script finds each strip by query, lays an M6 strap
+of the same net over it, and joins the two with V4 and V5 arrays along its
+length. The macro's M5 obstruction leaves the strips open for those vias.
+
+The static drop on each rail must stay within 3% of 0.70 V, which is 21 mV.
+The analysis uses the workload run's activity for the logic and adds the
+fixed loads below.
+
+=========================  =====  ============  ==========
+Load                       Count  Each (mW)     Total (mW)
+=========================  =====  ============  ==========
+PHY macro                  2      12            24
+128x64 SRAM                10     4             40
+64x64 SRAM                 8      3             24
+Total                                           88
+=========================  =====  ============  ==========
+
+The fixed loads draw 88 mW / 0.70 V = 126 mA, much of it near the south edge.
+The 21 mV is the block's share from its M9 pins to the cells. The chip's
+grid above M9 has its own share of the chip's limit.
+
+
+9 Timing budgets
+================
+
+The budgets below are derived for the 937 ps period at SS. Port delays
+count from the mean clock arrival at the registers, so the insertion delay
+cancels and only the clock path's variation counts against a port. The
+figures used are 28 ps setup uncertainty, a scan flop clock-to-Q of about
+85 ps and setup of about 55 ps (51 to 56 ps at SS), 10 ps of clock
+variation at the ports (section 6) and a 5% derate on each data path. The
+SRAM figures carry the 10% derate and are estimates.
+
+============================  ======================================================  ==========
+Path                          Arithmetic (ps)                                         Budget
+============================  ======================================================  ==========
+Register to register          (937 - 28 - 55) / 1.05 - 85                             about 730
+North input to register       (937 - 375 - 28 - 55 - 10) / 1.05                       about 445
+Register to north output      (937 - 375 - 28 - 10) / 1.05 - 85                       about 415
+West input to register        (937 - 470 - 28 - 55 - 10) / 1.05                       about 355
+Register to west output       (937 - 470 - 28 - 10) / 1.05 - 85                       about 325
+SRAM read to register         (937 + 55 - 28 - 55 - 240) / 1.05                       about 635
+Register to SRAM input        (937 - 55 - 28 - 55) / 1.05 - 85                        about 675
+DFI write register to macro   (937 - 90 - 60 - 28 - 10) / 1.05 - 85                   about 630
+Macro read data to register   (937 + 90 - 220 - 28 - 55 - 10) / 1.05                  about 680
+============================  ======================================================  ==========
+
+Each budget is the logic and wire delay allowed on the path. The SRAM read
+uses 218 ps x 1.1 = 240 ps clock to data and gains the 55 ps of its early
+clock, and the SRAM inputs lose it again against their setup of
+50 ps x 1.1 = 55 ps. The DFI write inputs must meet 60 ps of setup at a
+macro clock pin reached 90 ps early, and the read data is valid 220 ps after
+that pin. In shift mode the 10 ns period leaves all paths far inside their
+budget.
+
+Hold is checked at SS and FF with 8 ps uncertainty. The macro's 25 ps hold
+falls 65 ps before the register clock, and the SRAM hold of 55 ps is
+cancelled by the early SRAM clock, so neither needs hold buffers.
+
+The north input budget keeps each port register within about 40 um of its
+pin. The transit stages of ingress and read return give the 100 to 120 um
+between the north band and the macro rows a full register-to-register
+cycle. The correction and fold XOR trees and the queue-merge loop cannot be
+pipelined further without breaking the fixed latencies, so SLVT cells (at
+most 25% of the cells) are kept for them.
+
+
+10 Main sizes
+=============
+
+10.1 Cells and area
+-------------------
+
+The plan's estimate is 50,000 cells at about 0.16 um\ :sup:`2` each, so
+about 8,000 um\ :sup:`2` of cells. The register bits of the pipelines of
+section 4 are estimated below for one channel.
+
+====================  =============  ==============================================
+Unit                  Register bits  Main stages
+====================  =============  ==============================================
+``wdp_ingress``       1,350          port, transit, syndrome, corrected
+``wdp_queue``         410            slot states (128 x 3), issue register
+``wdp_read_tracker``  850            FIFO (32 x 15), tracker entries
+``wdp_merge``         1,750          read, corrected, merged, write-back
+``wdp_transcode``     840            read data, corrected, DFI, second half
+``wdp_read_return``   1,380          capture, assembly, syndrome, corrected, output
+Channel total         6,580
+====================  =============  ==============================================
+
+Two channels and the register block (about 430 bits) give about 13,600
+register bits. As SDFHx1 scan flops of 0.3645 um\ :sup:`2` they take about
+5,000 um\ :sup:`2`, which leaves about 0.08 um\ :sup:`2` for each of the
+other 36,400 cells. That is low for logic built mostly of XOR2 cells
+(0.131 um\ :sup:`2`), so the first synthesis may show up to about
+8,600 um\ :sup:`2` of cells. The outline is taken from the first synthesis
+report in either case.
+
+10.2 Outline
+------------
+
+The macros take the area below.
+
+=============================  =====  ===================  ===================
+Macro                          Count  Each (um\ :sup:`2`)  Total (um\ :sup:`2`)
+=============================  =====  ===================  ===================
+``fakeregfile_128x64``         10     8.36 x 33.6 = 281    2,809
+``fakeregfile_64x64``          8      8.36 x 28.0 = 234    1,873
+``phy_dfi_dp``                 2      60 x 30 = 1,800      3,600
+Total                                                      8,282
+=============================  =====  ===================  ===================
+
+At 52% utilization, counting macros as placed area, the core is
+(8,000 + 8,280) / 0.52 = 31,300 um\ :sup:`2`. A 5:3 rectangle of that area
+is about 228 x 137 um, which is the plan's estimate. With 8,600 um\ :sup:`2`
+of cells it would be about 233 x 140 um. Each channel half is then about
+114 um wide, and the PHY macro with its 4 um halo takes 68 x 34 um of it.
+
+10.3 Merge tracker entries
+--------------------------
+
+Each tracker entry holds about 11 register bits (busy, landed, granted, old
+burst uncorrectable, slot) and its share of the allocation and grant logic,
+about 40 cells in one channel and 80 in the block. Over the accepted range
+of 16 to 48 entries ``MERGE_ENTRIES`` therefore moves the count by about
+1,300 cells either way from its value at 32. These figures are the plan's
+estimates. The merge buffer has 64 rows, so any setting fits it.

@@ -1,0 +1,50 @@
+// ============================================================================
+// fakeregfile_128x64.v : simulation model of the 128x64 register file
+// ============================================================================
+
+module fakeregfile_128x64 (
+  rclk,
+  wclk,
+  ren_in,
+  raddr_in,
+  rdata_out,
+  wen_in,
+  waddr_in,
+  wdata_in,
+  wmask_in
+);
+
+  input             rclk;
+  input             wclk;
+  input             ren_in;
+  input  [6:0]      raddr_in;
+  output reg [63:0] rdata_out;
+  input             wen_in;
+  input  [6:0]      waddr_in;
+  input  [63:0]     wdata_in;
+  input  [63:0]     wmask_in;
+
+  reg [63:0] memory [0:127];
+
+  // Read port
+  // A read of the word being written in the same edge returns X, so that a
+  // test shows the collision instead of a guessed order.
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && (waddr_in == raddr_in)) begin
+        rdata_out <= {64{1'bx}};
+      end
+      else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+  // Write port
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule

@@ -1,0 +1,68 @@
+# ============================================================
+#  wdp.toml   Heinola-WDP sign-off configuration
+# ============================================================
+
+include = "signoff/wdp.limits.toml"
+design  = "design.json"
+
+# ------------------------------------------------------------
+#  Modes
+# ------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/wdp_func.sdc"]
+vars = { SCAN_EN = "0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/wdp_shift.sdc"]
+
+# ------------------------------------------------------------
+#  Build results
+# ------------------------------------------------------------
+
+# The layout is read from its DEF, because the layout flow writes its
+# databases in a newer schema than the sign-off OpenROAD reads.
+[files]
+synth = "build/flow/synth/wdp.v"
+def   = "build/flow/results/asap7/wdp/base/6_final.def"
+gds   = "build/flow/results/asap7/wdp/base/6_final.gds"
+
+# ------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------
+
+# The kit's register file models have other ports than its LEF.
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["views/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["views/fakeregfile_64x64.v"]
+
+# PHY data path, a black box with no GDS
+[[macro]]
+name  = "phy_dfi_dp"
+lef   = "views/phy_dfi_dp.lef"
+lib   = { slow = "views/phy_dfi_dp_ss.lib", typical = "views/phy_dfi_dp_tt.lib", fast = "views/phy_dfi_dp_ff.lib" }
+model = ["views/phy_dfi_dp_model.sv"]
+
+# ------------------------------------------------------------
+#  Timing cases
+# ------------------------------------------------------------
+
+[[timing.analog_port]]
+name   = ["phy0_*", "phy1_*"]
+reason = "wired straight to the PHY macros' PHY-side pins, which are analog and have no timing arcs"
+
+# ------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement; in the RTL scan_in is unread and scan_out is tied low"

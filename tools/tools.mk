@@ -1,0 +1,29 @@
+# ============================================================================
+#  tools.mk   Tool command lines for synthesis, layout and equivalence
+# ============================================================================
+
+TOOLS_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ----------------------------------------------------------------------------
+#  Layout
+# ----------------------------------------------------------------------------
+
+OPENROAD_EXE ?= $(shell command -v laypnr)
+LAYOUT_RUN    = $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS)
+PICTURE_RUN   = QT_QPA_PLATFORM=offscreen $(shell command -v openroad) -exit -no_init -no_splash
+
+# ----------------------------------------------------------------------------
+#  Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_RUN     = $(shell command -v gatesyn) $(TOOLS_DIR)/synth.tcl
+
+# ----------------------------------------------------------------------------
+#  Equivalence
+# ----------------------------------------------------------------------------
+
+EQUIV_RUN     = python3 $(TOOLS_DIR)/equiv.py
+
+# The equivalence step is also known by the checker's name.
+.PHONY: eqcheck
+eqcheck: equiv

@@ -1,0 +1,198 @@
+# ============================================================================
+#  flow.mk   Synthesis, floorplan, placement and their checks
+# ============================================================================
+
+WDP_ROOT            := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+include $(WDP_ROOT)/tools/tools.mk
+
+# The build folder is taken by its real path, because the equivalence check
+# must not run through a link.
+WDP_BUILD           := $(shell mkdir -p $(WDP_ROOT)/build/flow && cd $(WDP_ROOT)/build/flow && pwd -P)
+
+LAYOUT_THREADS      ?= 8
+SYNTH_THREADS       ?= 4
+
+ASAP7_DIR           := $(FLOW_HOME)/platforms/asap7
+FLOW_RESULTS        := $(WDP_BUILD)/results/asap7/wdp/base
+FLOW_LOGS           := $(WDP_BUILD)/logs/asap7/wdp/base
+FLOW_REPORTS        := $(WDP_BUILD)/reports/asap7/wdp/base
+FLOW_PIN_ORDER      := $(WDP_BUILD)/pin_order.txt
+FLOW_CORE_AREA      := $(shell sed -n 's/^export CORE_AREA *= *//p' $(WDP_ROOT)/flow/config.mk)
+SYNTH_DIR           := $(WDP_BUILD)/synth
+SYNTH_NETLIST       := $(SYNTH_DIR)/wdp.v
+
+SYNTH_RTL           := $(sort $(wildcard $(WDP_ROOT)/rtl/*.sv))
+FLOW_FUNC_SDC       := $(WDP_ROOT)/constraints/wdp_func.sdc
+FLOW_PHY_LEF        := $(WDP_ROOT)/views/phy_dfi_dp.lef
+FLOW_PHY_LIB_SS     := $(WDP_ROOT)/views/phy_dfi_dp_ss.lib
+
+# ----------------------------------------------------------------------------
+#  Cells
+# ----------------------------------------------------------------------------
+
+ASAP7_LIB_DIR       := $(ASAP7_DIR)/lib/NLDM
+FLOW_CELL_LIBS_SS   := $(foreach vt,LVT RVT SLVT, \
+                         $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                         $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                         $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                         $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                         $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+FLOW_MACRO_LIBS_SS  := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib \
+                       $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib \
+                       $(FLOW_PHY_LIB_SS)
+
+# Flops without a scan twin, negative-edge flops and latches are barred, so
+# that every register can become an SDFH. Clock gates come from the RTL only.
+# Synthesis also leaves the SDFH cells alone, which layout may resize.
+FLOW_NO_SCAN_CELLS  := DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDFL*
+FLOW_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* $(FLOW_NO_SCAN_CELLS) ICG*
+
+SYNTH_UNITS_KEPT    := wdp_ingress wdp_queue wdp_read_tracker wdp_merge \
+                       wdp_transcode wdp_read_return wdp_regs
+
+# ----------------------------------------------------------------------------
+#  Layout flow
+# ----------------------------------------------------------------------------
+
+# The netlist and SDC that synthesis hands over are never remade by the
+# stock flow, so each stage below is started on its own.
+FLOW_ORFS            = $(MAKE) --no-print-directory -C $(WDP_BUILD) -f $(FLOW_HOME)/Makefile \
+                       DESIGN_CONFIG=$(WDP_ROOT)/flow/config.mk WORK_HOME=$(WDP_BUILD) \
+                       WDP_ROOT=$(WDP_ROOT) WDP_BUILD=$(WDP_BUILD) \
+                       NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
+                       DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+                       -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: synth floorplan place pinorder equiv equiv-synth checks-selftest check-floorplan \
+        check-floorplan-selftest picture flow-ci
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+place: $(FLOW_REPORTS)/3_checks.ok
+pinorder: $(FLOW_PIN_ORDER)
+
+# Everything that continuous integration runs of the flow, in order
+flow-ci: place equiv check-floorplan check-floorplan-selftest checks-selftest
+
+# ----------------------------------------------------------------------------
+#  Synthesis
+# ----------------------------------------------------------------------------
+
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(FLOW_FUNC_SDC) $(FLOW_PHY_LIB_SS) $(WDP_ROOT)/tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=wdp \
+	SYNTH_CELL_LIBS="$(FLOW_CELL_LIBS_SS)" SYNTH_MACRO_LIBS="$(FLOW_MACRO_LIBS_SS)" \
+	SYNTH_DONT_USE="$(FLOW_DONT_USE) SDFH*" SYNTH_BLACKBOXES=phy_dfi_dp \
+	SYNTH_SOURCES="$(SYNTH_RTL)" SYNTH_UNITS="$(SYNTH_UNITS_KEPT)" \
+	SYNTH_SDC=$(FLOW_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	python3 $(WDP_ROOT)/scripts/synth_summary.py $(SYNTH_DIR)/synth.log \
+	    --seq-lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    --core-area $(FLOW_CORE_AREA) > $(SYNTH_DIR)/summary.txt
+	cat $(SYNTH_DIR)/summary.txt
+
+$(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_FUNC_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $(SYNTH_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(FLOW_FUNC_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_ORFS) do-1_synth
+
+# ----------------------------------------------------------------------------
+#  Floorplan: outline, macros, scan flops, taps, power grid
+# ----------------------------------------------------------------------------
+
+FLOW_FLOORPLAN_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,config.mk layer_rc.tcl floorplan_setup.tcl \
+                            macros.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
+
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_SCRIPTS) $(FLOW_PHY_LEF)
+	$(FLOW_ORFS) do-floorplan
+
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=2_write_def \
+	    ODB_FILE=$< DEF_FILE=$@
+
+# ----------------------------------------------------------------------------
+#  Placement: scan chains, pins, global and detailed placement
+# ----------------------------------------------------------------------------
+
+FLOW_PLACE_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,scan_stitch.tcl pins.tcl place_setup.tcl)
+
+$(FLOW_PIN_ORDER): $(WDP_ROOT)/scripts/pin_order.py
+	python3 $< $@
+
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PIN_ORDER) $(FLOW_PLACE_SCRIPTS)
+	$(FLOW_ORFS) do-place
+
+$(FLOW_RESULTS)/3_place.def: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_def.tcl RUN_LOG_NAME_STEM=3_write_def \
+	    ODB_FILE=$< DEF_FILE=$@
+
+$(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
+	$(FLOW_ORFS) run RUN_SCRIPT=$(FLOW_HOME)/scripts/write_verilog.tcl RUN_LOG_NAME_STEM=3_write_verilog \
+	    ODB_FILE=$< VERILOG_FILE=$@
+
+# The design checks fail the flow on an unconstrained endpoint, an SDC line
+# that matches nothing, an illegal macro or cell, or an open supply net.
+$(FLOW_REPORTS)/3_checks.ok: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(WDP_ROOT)/flow/checks.tcl \
+                        $(WDP_ROOT)/signoff/wdp.toml
+	rm -f $@
+	$(FLOW_ORFS) run RUN_SCRIPT=$(WDP_ROOT)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks \
+	    CHECK_SDC=$(FLOW_FUNC_SDC) CHECK_REPORTS=$(FLOW_REPORTS)
+	touch $@
+
+# Each kind of fault put into a copy of the loaded design must be reported.
+checks-selftest: $(FLOW_RESULTS)/3_place.odb $(WDP_ROOT)/flow/checks.tcl
+	if $(FLOW_ORFS) run RUN_SCRIPT=$(WDP_ROOT)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks_selftest \
+	    CHECK_SDC=$(FLOW_FUNC_SDC) CHECK_REPORTS=$(FLOW_REPORTS) CHECK_FAULTS=1 > /dev/null 2>&1; \
+	then echo "design checks passed a faulty design"; exit 1; fi
+	for fault in "SDC query matches nothing" "check_setup: .*unconstrained" "macros .* overlap" \
+	    "[0-9]* supply pins are not on a supply net"; do \
+	    grep -q "FAIL $$fault" $(FLOW_LOGS)/3_checks_selftest.log || { echo "missed: $$fault"; exit 1; }; \
+	done
+	grep "^FAIL" $(FLOW_LOGS)/3_checks_selftest.log | cut -c1-100 | sort -u | awk 'NR <= 20' 
+
+# ----------------------------------------------------------------------------
+#  Equivalence with the RTL
+# ----------------------------------------------------------------------------
+
+FLOW_EQUIV_ARGS = --stages $(SYNTH_DIR)/stages --threads $(SYNTH_THREADS) \
+             --libs $(FLOW_CELL_LIBS_SS) $(FLOW_MACRO_LIBS_SS) --sources $(SYNTH_RTL)
+
+equiv: $(FLOW_RESULTS)/3_place.v $(SYNTH_NETLIST)
+	$(EQUIV_RUN) --work $(WDP_BUILD)/equiv_place --netlist $< $(FLOW_EQUIV_ARGS)
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(EQUIV_RUN) --work $(WDP_BUILD)/equiv_synth --netlist $< $(FLOW_EQUIV_ARGS)
+
+# ----------------------------------------------------------------------------
+#  Floorplan and scan check
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_CHECK_ENV = WDP_ROOT=$(WDP_ROOT) PIN_ORDER_FILE=$(FLOW_PIN_ORDER) \
+            FLOW_CONFIG=$(WDP_ROOT)/flow/config.mk \
+            TECH_LEF=$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+            CELL_LEFS="$(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(FLOW_PHY_LEF)"
+
+check-floorplan: $(FLOW_RESULTS)/3_place.def $(FLOW_PIN_ORDER) $(SYNTH_NETLIST)
+	$(FLOORPLAN_CHECK_ENV) CHECK_DEF=$< SYNTH_SUMMARY=$(SYNTH_DIR)/summary.txt \
+	    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the placed DEF with one north pin moved.
+check-floorplan-selftest: $(FLOW_RESULTS)/3_place.def $(FLOW_PIN_ORDER) $(SYNTH_NETLIST)
+	python3 $(WDP_ROOT)/scripts/move_pin.py $< $(WDP_BUILD)/moved_pin.def ch0_wr_data[8]
+	if $(FLOORPLAN_CHECK_ENV) CHECK_DEF=$(WDP_BUILD)/moved_pin.def SYNTH_SUMMARY=$(SYNTH_DIR)/summary.txt \
+	    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/check_floorplan.tcl > $(WDP_BUILD)/moved_pin.log 2>&1; \
+	then echo "check-floorplan passed a moved pin"; exit 1; \
+	else grep "FAIL" $(WDP_BUILD)/moved_pin.log; fi
+
+# ----------------------------------------------------------------------------
+#  Picture
+# ----------------------------------------------------------------------------
+
+picture: $(WDP_BUILD)/place.png $(WDP_BUILD)/floorplan.png
+
+$(WDP_BUILD)/floorplan.png: $(FLOW_RESULTS)/2_floorplan.def $(WDP_ROOT)/flow/picture.tcl
+	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/2_picture.log 2>&1
+
+$(WDP_BUILD)/place.png: $(FLOW_RESULTS)/3_place.def $(WDP_ROOT)/flow/picture.tcl
+	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/3_picture.log 2>&1

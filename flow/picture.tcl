@@ -1,0 +1,29 @@
+# ============================================================================
+#  picture.tcl   Layout pictures of a DEF
+# ============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+set stem   [file rootname $::env(PICTURE_PNG)]
+set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
+set resolution [expr {$height / 1400.0}]
+
+# Cells, macros and pins without the supply grid
+save_image -resolution $resolution \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $::env(PICTURE_PNG)
+
+# Supply grid
+save_image -resolution $resolution ${stem}_grid.png
+
+# Placement density and estimated congestion
+save_image -resolution $resolution \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option [list "Heat Maps/Placement Density" true] ${stem}_density.png
+save_image -resolution $resolution \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] ${stem}_rudy.png

@@ -38,6 +38,7 @@ model-test:
 
 # Protocol models, outside CI
 model:
+	command -v rumur >/dev/null || { apt-get update -q && apt-get install -y -q rumur; }
 	$(MAKE) -C model/protocol all broken
 
 # ----------------------------------------------------------------------------

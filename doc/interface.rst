@@ -486,6 +486,13 @@ events of one cycle then take effect in the order merge completion, issue,
 write, merge notice, so that the last of them sets the new state. The table
 below gives each event's legal states and effect.
 
+Note that an event in cycle m+5, the cycle before the pulse, is already
+checked against the merge's outcome. A write or merge notice for a slot whose
+merge fails, sent in that cycle, is therefore not flagged, although rule 4
+forbids it (the scheduler cannot know the outcome before the pulse). An issue
+in that cycle after a successful merge is not flagged either, and reads the
+merged burst, because the write-back is sampled before the issue's read.
+
 =================  ======================  ===============  ==================
 Event              Legal when              New state        Otherwise
 =================  ======================  ===============  ==================

@@ -478,3 +478,104 @@ about 40 cells in one channel and 80 in the block. Over the accepted range
 of 16 to 48 entries ``MERGE_ENTRIES`` therefore moves the count by about
 1,300 cells either way from its value at 32. These figures are the plan's
 estimates. The merge buffer has 64 rows, so any setting fits it.
+
+The first synthesis (section 10.4) set ``MERGE_ENTRIES`` to 48.
+
+10.4 First synthesis
+--------------------
+
+The first synthesis of the full RTL at the slow corner, with registers kept,
+gave the counts below for three settings of ``MERGE_ENTRIES``.
+
+=================  ======  =========
+``MERGE_ENTRIES``  Cells   Registers
+=================  ======  =========
+16                 43,643  12,643
+32                 45,166  13,330
+48                 46,357  13,507
+=================  ======  =========
+
+Each entry costs about 37 cells, close to the estimate above. The upper end
+of the range comes nearest 50,000 cells and is the chosen setting. It stays
+about 3,600 cells (7%) short. The register count is higher than the plan
+assumed (13,500 against about 10,000), but the other cells number about
+32,900 against the plan's 40,000, so the design is smaller in cells and
+larger in flip-flop area than estimated. No logic is added to
+reach the count. The layout's own count, with scan, clock tree and repair
+buffers, is kept in the run records.
+
+11 Protocol models
+==================
+
+The slot and merge protocol and the queue-port pipeline are model-checked
+with two Murphi models (``model/protocol``, run by ``make model`` outside CI,
+about 30 s together). Both pass on the design. Each has deliberately broken
+variants, run by the same target, which must fail.
+
+11.1 Slot and merge messages
+----------------------------
+
+The first model takes each transfer between the scheduler and one channel as
+one step: write (masked or not), merge notice, old data return (correctable
+or not), merge done or merge error, issue, and reset. A message that a state
+does not expect is an error. It checks that the scheduler and the block agree
+on every slot, that an issued slot carries its new bytes over the old burst,
+that an uncorrectable old burst never reaches DRAM as clean data, that read
+data pairs with its notice across a reset, and that every slot can still be
+freed. It runs with two slots, a read-command FIFO of two and one or two
+tracker entries (30,780 and 84,204 states). The broken variants reproduce the
+failing cases of DR-3 (write-back of an uncorrectable old burst), DR-4 (the
+quiet window ending with reads in flight), the second review's case of a
+slot locked by two merge errors, and a scheduler that counts merges on
+``chC_rdcmd_ready`` alone.
+
+It leaves out cycle timing, issue spacing and the ingress pipeline. A burst
+is two one-byte words, only word 0 can arrive uncorrectable, and an old
+burst fails as a whole. The DRAM address equals the slot, so the address rule
+holds by construction. The quiet window is reduced to "no read in flight",
+which the 120-cycle read bound and the 128-cycle window provide. Enables,
+counters and the first-error log are not modelled.
+
+11.2 Queue-port pipeline
+------------------------
+
+The second model steps one channel cycle by cycle: the ingress pipeline, the
+issue register and its read-port priority, the merge grant in a cycle with
+the issue register empty, the merge stages m to m+5 with the write-back on
+the write port and ``chC_wr_ready`` low at m+1, the slot state updates, the
+tracker entry landing after its merge-buffer write, the FIFO pop on the
+second half and reset. It checks that the queue write port never has two
+writers, that no SRAM address is read and written in one cycle, that no
+ingress burst is lost, that no merge-buffer entry is read before its write,
+that issues and merges read the right slot, and that no state is stuck. It
+runs with three slots, two entries and a FIFO of two (80,726 states). Its
+broken variants reproduce DR-5 (a write-back at m+4 with the ready bubble a
+cycle late) and an issue three cycles after its write.
+
+It leaves out data (SRAM words are tags), uncorrectable old data, ordinary
+reads, reads across a reset and the quiet window, the drain stages after the
+queue read, counters and the log.
+
+11.3 Decisions taken from the models
+------------------------------------
+
+Writing the models settled the points below, which the Interface
+Specification states as rules.
+
+- The scheduler is reset with the block and drops its outstanding notices,
+  because a ``chC_merge_valid`` that the reset cleared never comes.
+- Read data reaches the DFI pins no earlier than the cycle after its notice
+  was accepted (the specification asks for 4 cycles, with margin).
+- An unmasked slot may be issued exactly 4 cycles after its write.
+- After a merge error, retries and rewrites are allowed without limit.
+- An event in cycle m+5, one cycle before ``chC_merge_valid``, is checked
+  against the merge's outcome, so the block does not flag a write sent then
+  for a slot whose merge fails. This is a gap in the block's checking, listed
+  in the Interface Specification.
+
+Two weaknesses were found by reasoning and are kept as known limits. A
+poisoned word stops at the drain, because DRAM has no place for the poison,
+so it is stored with a valid link code and later reads back as clean data
+(the drain counts and logs it). A merge fails as a whole when its old burst
+has an uncorrectable lane, even where the new bytes replace every byte of
+that lane.

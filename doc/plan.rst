@@ -497,11 +497,18 @@ gave the counts below for three settings of ``MERGE_ENTRIES``.
 
 Each entry costs about 37 cells, close to the estimate above. The upper end
 of the range comes nearest 50,000 cells and is the chosen setting. It stays
-about 3,600 cells (7%) short. The register count is higher than the plan
+about 3,600 cells (7%) short in this trial, and 4,755 cells (9.5%) short in
+the synthesis that the flow uses (45,245 cells, see the run record First
+synthesis). The register count is higher than the plan
 assumed (13,500 against about 10,000), but the other cells number about
 32,900 against the plan's 40,000, so the design is smaller in cells and
-larger in flip-flop area than estimated. No logic is added to
-reach the count. The layout's own count, with scan, clock tree and repair
+larger in flip-flop area than estimated. Note that legal traffic keeps at most about 38 entries busy: 32 merge
+notices can wait in the read-command FIFO, and at one burst every two
+cycles about six more sit between the FIFO pop and the entry's release at
+m+5. At 48 entries the bound of protocol rule 2 therefore does not bind a
+scheduler that keeps the other rules, and a full tracker is reached only by
+breaking one of them (the bench does so with issues one cycle apart). No
+logic is added to reach the count. The layout's own count, with scan, clock tree and repair
 buffers, is kept in the run records.
 
 11 Protocol models

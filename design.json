@@ -46,6 +46,7 @@
       "+test=workload",
       "+test=merge_stress",
       "+test=errors",
+      "+test=codes",
       "+test=reset",
       "+test=full",
       "+test=protocol",

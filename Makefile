@@ -11,14 +11,14 @@ SIGNOFF_CORES  ?= 8
 
 include $(ROOT)/flow/flow.mk
 
-.PHONY: ci test model-test docs-check bench mutants early model deps
+.PHONY: ci test model-test docs-check function bench mutants coverage early model deps
 
 # ----------------------------------------------------------------------------
 #  Continuous integration
 # ----------------------------------------------------------------------------
 
 # The order puts the quick checks first, so a broken source fails early.
-ci: docs-check model-test bench mutants flow-ci early
+ci: docs-check model-test function flow-ci early
 	@echo "CI: all steps passed"
 
 test: ci
@@ -45,6 +45,11 @@ model:
 #  Sign-off command, in parts
 # ----------------------------------------------------------------------------
 
+# Bench, coverage and mutants share one build of the bench.
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	    --out build/signoff/function
+
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) \
 	    --out build/signoff/bench
@@ -52,6 +57,10 @@ bench:
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only mutants -j $(SIGNOFF_CORES) \
 	    --out build/signoff/mutants
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) \
+	    --out build/signoff/coverage
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_CORES) \

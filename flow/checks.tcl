@@ -88,6 +88,10 @@ foreach {match names} [regexp -all -inline {\[\[timing\.analog_port\]\]\s*name\s
     }
 }
 
+# The fast corner's RVT library lacks some XOR arcs, and the timer warns of
+# them when it first builds its graph. One timing query first keeps those
+# warnings in the log and out of the report below.
+report_worst_slack -max
 check_setup -verbose > $reports/3_check_setup.rpt
 set stream [open $reports/3_check_setup.rpt]
 set setup_report [read $stream]

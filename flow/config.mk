@@ -21,9 +21,22 @@ export ADDITIONAL_LEFS               = $(PLATFORM_DIR)/lef/fakeregfile_128x64.le
 export ADDITIONAL_LIBS               = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                                        $(WDP_ROOT)/views/phy_dfi_dp_ss.lib
-export GDS_ALLOW_EMPTY               = fakeregfile.* phy_dfi_dp
+export GDS_ALLOW_EMPTY               = fakeregfile_.*|phy_dfi_dp
+
+# Repair sees SS and FF together. The register files have a typical view
+# only, which stands in both corners under its 10% derate.
+export CORNERS                       = slow fast
+export SLOW_LIB_FILES                = $(WC_NLDM_LIB_FILES) \
+                                       $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                                       $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                                       $(WDP_ROOT)/views/phy_dfi_dp_ss.lib
+export FAST_LIB_FILES                = $(BC_NLDM_LIB_FILES) \
+                                       $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                                       $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+                                       $(WDP_ROOT)/views/phy_dfi_dp_ff.lib
 
 export SDC_FILE                      = $(WDP_ROOT)/constraints/wdp_func.sdc
+export WDP_FUNC_SDC                  = $(WDP_ROOT)/constraints/wdp_func.sdc
 export LAYER_PARASITICS_FILE         = $(WDP_ROOT)/flow/layer_rc.tcl
 
 # ----------------------------------------------------------------------------
@@ -58,8 +71,48 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 export PLACE_DENSITY                 = 0.60
 
 # ----------------------------------------------------------------------------
-#  Routing layers
+#  Clock tree
+# ----------------------------------------------------------------------------
+
+# The macros come off the tree before it is built and are hung back on it
+# early afterwards, the PHY by its internal insertion and the register files
+# by their derated hold time. Timing is repaired only after the SDC is read
+# again, so that the port budgets count from the built tree.
+export PRE_CTS_TCL                   = $(WDP_ROOT)/flow/cts_setup.tcl
+export POST_CTS_TCL                  = $(WDP_ROOT)/flow/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING        = 1
+export PHY_CLOCK_ADVANCE             = 90
+export SRAM_CLOCK_ADVANCE            = 55
+export CLOCK_ESTIMATE_BIAS           = 20
+
+# ----------------------------------------------------------------------------
+#  Timing repair
+# ----------------------------------------------------------------------------
+
+# Routing and extraction took hold from this margin down to 1.3 ps at FF
+# in the first full pass.
+export HOLD_SLACK_MARGIN             = 10
+
+# ----------------------------------------------------------------------------
+#  Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER             = M2
 export MAX_ROUTING_LAYER             = M7
+export MIN_CLK_ROUTING_LAYER         = M4
+export PRE_GLOBAL_ROUTE_TCL          = $(WDP_ROOT)/flow/route_setup.tcl
+
+# ----------------------------------------------------------------------------
+#  Finish
+# ----------------------------------------------------------------------------
+
+# Plain fillers only, because decap cells placed after routing can break
+# spacing to the wires.
+export FILL_CELLS                    = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+
+# The routed layout gets a hold repair on its extracted wires before the
+# final report. The finish stage clears the fill list, so it has a name of
+# its own here.
+export POST_DENSITY_FILL_TCL         = $(WDP_ROOT)/flow/eco.tcl
+export ECO_HOLD_MARGIN               = 4
+export ECO_FILL_CELLS                = $(FILL_CELLS)

@@ -1,5 +1,5 @@
 # ============================================================================
-#  flow.mk   Synthesis, floorplan, placement and their checks
+#  flow.mk   Synthesis, layout, hand-off views and sign-off
 # ============================================================================
 
 WDP_ROOT            := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -13,9 +13,10 @@ LAYOUT_THREADS      ?= 8
 SYNTH_THREADS       ?= 4
 
 ASAP7_DIR           := $(FLOW_HOME)/platforms/asap7
-FLOW_RESULTS        := $(WDP_BUILD)/results/asap7/wdp/base
-FLOW_LOGS           := $(WDP_BUILD)/logs/asap7/wdp/base
-FLOW_REPORTS        := $(WDP_BUILD)/reports/asap7/wdp/base
+FLOW_VARIANT        ?= base
+FLOW_RESULTS        := $(WDP_BUILD)/results/asap7/wdp/$(FLOW_VARIANT)
+FLOW_LOGS           := $(WDP_BUILD)/logs/asap7/wdp/$(FLOW_VARIANT)
+FLOW_REPORTS        := $(WDP_BUILD)/reports/asap7/wdp/$(FLOW_VARIANT)
 FLOW_PIN_ORDER      := $(WDP_BUILD)/pin_order.txt
 FLOW_CORE_AREA      := $(shell sed -n 's/^export CORE_AREA *= *//p' $(WDP_ROOT)/flow/config.mk)
 SYNTH_DIR           := $(WDP_BUILD)/synth
@@ -58,18 +59,23 @@ SYNTH_UNITS_KEPT    := wdp_ingress wdp_queue wdp_read_tracker wdp_merge \
 # stock flow, so each stage below is started on its own.
 FLOW_ORFS            = $(MAKE) --no-print-directory -C $(WDP_BUILD) -f $(FLOW_HOME)/Makefile \
                        DESIGN_CONFIG=$(WDP_ROOT)/flow/config.mk WORK_HOME=$(WDP_BUILD) \
-                       WDP_ROOT=$(WDP_ROOT) WDP_BUILD=$(WDP_BUILD) \
+                       WDP_ROOT=$(WDP_ROOT) WDP_BUILD=$(WDP_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
                        NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
-                       DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+                       DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_DONT_USE="$(FLOW_DONT_USE)" \
+                       CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
                        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place pinorder equiv equiv-synth checks-selftest check-floorplan \
-        check-floorplan-selftest picture flow-ci
+.PHONY: synth floorplan place cts route final gds pinorder equiv equiv-synth checks-selftest check-floorplan \
+        check-floorplan-selftest picture final-picture flow-ci
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_REPORTS)/3_checks.ok
 pinorder: $(FLOW_PIN_ORDER)
+cts: $(FLOW_RESULTS)/4_cts.odb
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.def
+gds: $(FLOW_RESULTS)/6_final.gds
 
 # Everything that continuous integration runs of the flow, in order
 flow-ci: place equiv check-floorplan check-floorplan-selftest checks-selftest
@@ -152,6 +158,85 @@ checks-selftest: $(FLOW_RESULTS)/3_place.odb $(WDP_ROOT)/flow/checks.tcl
 	grep "^FAIL" $(FLOW_LOGS)/3_checks_selftest.log | cut -c1-100 | sort -u | awk 'NR <= 20' 
 
 # ----------------------------------------------------------------------------
+#  Clock tree, routing and finish
+# ----------------------------------------------------------------------------
+
+FLOW_CTS_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,cts_setup.tcl cts_finish.tcl layer_rc.tcl)
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_SCRIPTS) $(FLOW_FUNC_SDC)
+	$(FLOW_ORFS) do-cts
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(WDP_ROOT)/flow/route_setup.tcl
+	$(FLOW_ORFS) do-route
+
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(WDP_ROOT)/flow/eco.tcl
+	$(FLOW_ORFS) do-finish
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+	$(FLOW_ORFS) do-gds
+
+# ----------------------------------------------------------------------------
+#  Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR         := $(WDP_ROOT)/build/handoff
+HANDOFF_MACRO_LIBS  := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
+HANDOFF_LIBS_ss     := $(FLOW_CELL_LIBS_SS) $(HANDOFF_MACRO_LIBS) $(FLOW_PHY_LIB_SS)
+HANDOFF_LIBS_tt     := $(subst _SS_,_TT_,$(FLOW_CELL_LIBS_SS)) $(HANDOFF_MACRO_LIBS) $(WDP_ROOT)/views/phy_dfi_dp_tt.lib
+HANDOFF_LIBS_ff     := $(subst _SS_,_FF_,$(FLOW_CELL_LIBS_SS)) $(HANDOFF_MACRO_LIBS) $(WDP_ROOT)/views/phy_dfi_dp_ff.lib
+HANDOFF_VIEWS       := $(addprefix $(HANDOFF_DIR)/,wdp.gds wdp.lef wdp_ss.lib wdp_tt.lib wdp_ff.lib \
+                         wdp.v wdp.spef wdp_func.sdc wdp_shift.sdc pin_order.txt \
+                         phy_dfi_dp.lef phy_dfi_dp_ss.lib phy_dfi_dp_tt.lib phy_dfi_dp_ff.lib)
+
+HANDOFF_RUN          = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+                       LAYER_PARASITICS_FILE=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
+                       $(LAYOUT_RUN) $(WDP_ROOT)/flow/views.tcl
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
+
+$(HANDOFF_DIR)/wdp.gds: $(FLOW_RESULTS)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/wdp.v: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.v $@
+
+$(HANDOFF_DIR)/wdp.spef: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $(FLOW_RESULTS)/6_final.spef $@
+
+$(HANDOFF_DIR)/wdp.lef: $(FLOW_RESULTS)/6_final.def $(WDP_ROOT)/flow/views.tcl
+	mkdir -p $(@D)
+	VIEW_KIND=lef VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_tt)" $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_lef.log 2>&1
+
+# Each corner is written in a session of its own, because a model written
+# with several corners loaded takes the slow clock-to-output at every one.
+$(HANDOFF_DIR)/wdp_%.lib: $(FLOW_RESULTS)/6_final.def $(FLOW_FUNC_SDC) $(WDP_ROOT)/flow/views.tcl
+	mkdir -p $(@D)
+	SCAN_EN=0 VIEW_KIND=liberty VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_$*)" VIEW_SDC=$(FLOW_FUNC_SDC) \
+	    $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_$*_lib.log 2>&1
+
+$(HANDOFF_DIR)/wdp_func.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_FUNC_SDC) $(WDP_ROOT)/flow/views.tcl
+	mkdir -p $(@D)
+	SCAN_EN=0 VIEW_KIND=sdc VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_ss)" VIEW_SDC=$(FLOW_FUNC_SDC) \
+	    $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_func_sdc.log 2>&1
+
+$(HANDOFF_DIR)/wdp_shift.sdc: $(FLOW_RESULTS)/6_final.def $(WDP_ROOT)/constraints/wdp_shift.sdc $(WDP_ROOT)/flow/views.tcl
+	mkdir -p $(@D)
+	VIEW_KIND=sdc VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_ss)" VIEW_SDC=$(WDP_ROOT)/constraints/wdp_shift.sdc \
+	    $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_shift_sdc.log 2>&1
+
+$(HANDOFF_DIR)/pin_order.txt: $(FLOW_PIN_ORDER)
+	mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/phy_dfi_dp%: $(WDP_ROOT)/views/phy_dfi_dp%
+	mkdir -p $(@D)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 #  Equivalence with the RTL
 # ----------------------------------------------------------------------------
 
@@ -191,8 +276,36 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_place.def $(FLOW_PIN_ORDER) $(SYNTH_
 
 picture: $(WDP_BUILD)/place.png $(WDP_BUILD)/floorplan.png
 
+# Small picture of the routed layout for the run records
+final-picture: $(WDP_BUILD)/final.png
+
+$(WDP_BUILD)/final.png: $(FLOW_RESULTS)/6_final.def $(WDP_ROOT)/flow/picture.tcl
+	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PIXELS=400 \
+	    $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/6_picture.log 2>&1
+
 $(WDP_BUILD)/floorplan.png: $(FLOW_RESULTS)/2_floorplan.def $(WDP_ROOT)/flow/picture.tcl
 	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/2_picture.log 2>&1
 
 $(WDP_BUILD)/place.png: $(FLOW_RESULTS)/3_place.def $(WDP_ROOT)/flow/picture.tcl
 	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/3_picture.log 2>&1
+
+# ----------------------------------------------------------------------------
+#  Sign-off
+# ----------------------------------------------------------------------------
+
+# The project's own checks come from an include of their own, and judge the
+# final layout here. Without the include, own-checks has no rule and
+# sign-off fails.
+OWN_NETLIST         := $(FLOW_RESULTS)/6_final.v
+OWN_CTS_DB          := $(FLOW_RESULTS)/6_final.odb
+OWN_CTS_SPEF        := $(FLOW_RESULTS)/6_final.spef
+-include $(wildcard $(WDP_ROOT)/flow/own_checks.mk)
+
+SIGNOFF_OUT         := build/signoff/wdp
+
+.PHONY: signoff
+signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def $(SYNTH_NETLIST)
+	cd $(WDP_ROOT); status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -C $(WDP_ROOT) own-checks || status=1; \
+	exit $$status

@@ -8,3 +8,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # on the mesh. These are the extraction rules' values.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The tree is routed from M4 up, where a wire has about a third of the
+# resistance that the platform assumes for clocks.
+set_wire_rc -clock -layer M5

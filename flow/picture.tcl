@@ -10,7 +10,20 @@ read_def $::env(PICTURE_DEF)
 
 set stem   [file rootname $::env(PICTURE_PNG)]
 set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-set resolution [expr {$height / 1400.0}]
+set pixels 1400
+if {[info exists ::env(PICTURE_PIXELS)]} {
+    set pixels $::env(PICTURE_PIXELS)
+}
+set resolution [expr {$height / double($pixels)}]
+
+# A routed layout gets one small picture, of cells, macros and the clock
+# wires
+if {[info exists ::env(PICTURE_PIXELS)]} {
+    save_image -resolution $resolution \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        -display_option {Nets/Signal false} $::env(PICTURE_PNG)
+    exit
+}
 
 # Cells, macros and pins without the supply grid
 save_image -resolution $resolution \

@@ -23,11 +23,15 @@ sdc  = ["constraints/wdp_shift.sdc"]
 # ------------------------------------------------------------
 
 # The layout is read from its DEF, because the layout flow writes its
-# databases in a newer schema than the sign-off OpenROAD reads.
+# databases in a newer schema than the sign-off OpenROAD reads. A trial
+# layout of another flow variant is judged with -D variant=NAME.
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/synth/wdp.v"
-def   = "build/flow/results/asap7/wdp/base/6_final.def"
-gds   = "build/flow/results/asap7/wdp/base/6_final.gds"
+def   = "build/flow/results/asap7/wdp/$variant/6_final.def"
+gds   = "build/flow/results/asap7/wdp/$variant/6_final.gds"
 
 # ------------------------------------------------------------
 #  Macros
@@ -66,3 +70,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after global placement; in the RTL scan_in is unread and scan_out is tied low"
+
+# ------------------------------------------------------------
+#  Structure
+# ------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the only writable register, CTRL, holds reg_wdata[2:0] and [10:8]; counters and logs clear on any write, so the other data bits are read by nothing"

@@ -1,0 +1,45 @@
+====
+Runs
+====
+
+1 Layout runs
+=============
+
+Each layout run is listed below with the stages it reached, all on
+21 December 2026 in the flow variant ``base``. The flow rows come from the
+layout tool's own reports with the flow SDC, which leaves ``scan_en`` free.
+The sign-off rows come from ``signoff run`` on the extracted layout, in the
+modes ``func`` and ``shift`` at SS, TT and FF, and give the worst setup slack,
+the total negative setup slack and the worst hold slack over all of them.
+Area is the standard-cell area without fill and taps. Every slack that
+involves a register file rests on its typical-only view and is an estimate.
+
+=====================  ====================  ========  ========  =========  ==============  =========  ==========
+Layout                 Stage                 WNS (ps)  TNS (ps)  Hold (ps)  Overflow        DRC        Area (um2)
+=====================  ====================  ========  ========  =========  ==============  =========  ==========
+09:53, first pass      placement             -10.8     -99.4     -10.5      --              --         8,912
+09:53, first pass      clock tree, repaired  +9.7      0         +10.0      --              --         --
+09:53, first pass      global route          +13.3     0         +10.1      27 edges        --         9,636
+09:53, first pass      detailed route        --        --        --         --              0 router   --
+09:53, first pass      sign-off, full        +15.6     0         +1.3       --              5,944      9,469
+11:22, second pass     placement             -10.3     -87.8     -10.6      --              --         8,912
+11:22, second pass     clock tree, repaired  +0.4      0         +10.0      --              --         --
+11:22, second pass     global route          +2.6      0         +10.2      29 edges        --         9,562
+11:22, second pass     detailed route        --        --        --         --              0 router   --
+11:22, second pass     sign-off, full        +28.0     0         -0.5       --              0          9,395
+11:58, with ECO        ECO on extraction     +19.0     0         +10.0      --              0 router   9,668
+11:58, with ECO        sign-off, partial     +28.0     0         +7.9       --              --         --
+11:58, with ECO        sign-off, full        +28.0     0         +7.9       --              0          9,501
+=====================  ====================  ========  ========  =========  ==============  =========  ==========
+
+Overflow counts the global-route edges over their adjusted capacity, all of
+which still had free tracks. The sign-off DRC figure counts the markers of
+rules that stock blocks do not break, on the 68 of 336 windows that the check
+ran. The partial sign-off ran only slack and electrical, on a copy of the
+11:58 layout built in the variant ``pass2`` with the same netlist.
+
+2 Records
+=========
+
+The first synthesis is recorded in ``first_synthesis.rst``, and the layout
+runs above in ``first_full_pass.rst``.

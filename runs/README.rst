@@ -43,3 +43,23 @@ ran. The partial sign-off ran only slack and electrical, on a copy of the
 
 The first synthesis is recorded in ``first_synthesis.rst``, and the layout
 runs above in ``first_full_pass.rst``.
+
+2 RTL freeze
+============
+
+The RTL is frozen at commit aed42b8, the RTL that the first full pass took to
+GDS. The full pass called for no RTL change: every register-to-register path
+met timing, and the one structural finding (26 data bits of the register
+port that no register holds) is a property of the register map, listed in
+the sign-off configuration with its reason. Coverage (100% of lines and
+branches) and mutants run in CI from this commit on. A later RTL change
+needs a reason from a report, a review or a failing test, and is recorded
+here.
+
+3 Recorded figures
+==================
+
+``runs/signoff.csv`` is written by the sign-off command (``signoff run
+signoff/wdp.toml --record``) and holds the main figures of the full run of
+21 December 2026 on the layout built at 11:58 (commit 563045b). Its record
+check holds later runs within 2% of them.

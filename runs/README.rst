@@ -63,3 +63,17 @@ here.
 signoff/wdp.toml --record``) and holds the main figures of the full run of
 21 December 2026 on the layout built at 11:58 (commit 563045b). Its record
 check holds later runs within 2% of them.
+
+4 Sign-off from a clean checkout
+================================
+
+``make signoff`` was run in a fresh clone of commit e239c14 with an empty
+build folder on 21 December 2026. It rebuilt the layout to GDS (same cell
+count, slacks and drop as the recorded run) and the sign-off command ended
+with SIGNOFF PASS: 29 checks passed and frozen, antenna, rebuilt, levels and
+faults did not apply. The project's own checks passed on the same layout:
+16 chains of up to 865 flops shifted with no error, no control output
+unknown after reset on the RTL and the final netlist, the PHY's internal
+clock 14.9 ps from the register mean at SS (15 ps allowed; 54.1 ps at FF,
+reported), the register files 41 to 58 ps early at SS, and an SLVT share of
+5.2%. The whole target took 44 minutes on 8 threads.

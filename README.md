@@ -18,8 +18,9 @@ port.
 The table holds each target of the specification against the measured
 figure. Sign-off figures come from the full sign-off run of 21 December 2026
 on the layout built at 11:58 from commit 563045b (recorded in
-`runs/signoff.csv`); the SLVT share and clock offsets come from the
-project's own checks on the same layout. Figures that rest on the
+`runs/signoff.csv`) and from the clean rebuild that gave SIGNOFF PASS;
+the SLVT share and clock offsets come from the project's own checks on
+that layout. Figures that rest on the
 typical-only register-file views (their timing, power and IR drop) are
 estimates.
 
@@ -43,12 +44,12 @@ estimates.
 
 ## Status
 
-The RTL is frozen at commit aed42b8 (`runs/README.rst`). The run of
-21 December 2026 passed every check of the sign-off command except
-`record`, which failed only because the pending row for it had not yet been
-removed; the row is gone and the figures are recorded. A clean rebuild
-with `make signoff` gives the verdict that signs the block off, and
-`runs/README.rst` names its result. The items below are open.
+The block is signed off. `make signoff` from a clean checkout of commit
+e239c14 rebuilt the layout to GDS and gave SIGNOFF PASS (29 checks passed,
+5 not applicable: frozen, antenna, rebuilt, levels, faults) on 21 December
+2026, with the same figures as `runs/signoff.csv`, and the project's own
+checks all passed on that layout. The RTL is frozen at commit aed42b8
+(`runs/README.rst`). The items below stay open or are known limits.
 
 - The (72,64) and (136,128) check matrices and the burst-to-lane mapping
   are the project's own. The scheduler's specification and the LPDDR5X
@@ -59,7 +60,7 @@ with `make signoff` gives the verdict that signs the block off, and
 - The DRC deck ran on 68 of the die's 336 windows, and LVS and DRC take the
   register files and PHY macros as black boxes at their LEF pins.
 - The PHY's internal clock stands 14.9 ps from the mean register arrival at
-  SS, against 15 ps allowed by the clock report; at FF it stands 45 ps off,
+  SS, against 15 ps allowed by the clock report; at FF it stands 54 ps off,
   because the macro's 90 ps does not scale with the tree (the fast-corner
   hold check passes).
 - Known limits of the design, listed in the Design Plan section 11.3 and

@@ -196,9 +196,11 @@ views and the specification's fixed loads state.
 
 The items below remain open after this pass.
 
-* The 26 unread ``reg_wdata`` inputs need an RTL change or an ``[[allow]]``
-  entry with the register map's reason.
-* ``runs/signoff.csv`` gets its row from a full run that the project accepts.
+* The 26 unread ``reg_wdata`` inputs are now listed under ``[[allow]]`` in
+  the sign-off configuration with the register map's reason, and
+  ``runs/signoff.csv`` was written by a fourth full run on the third run's
+  layout. That run failed only ``record``, on its own pending row, and the
+  clean rebuild that followed gave SIGNOFF PASS (``runs/README.rst``).
 * The DRC deck ran on 68 of 336 windows. Other windows can be drawn with
   ``--seed`` and were not.
 * The register files and PHY macros are black boxes to lvs and drc, and the

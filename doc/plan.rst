@@ -508,7 +508,10 @@ cycles about six more sit between the FIFO pop and the entry's release at
 m+5. At 48 entries the bound of protocol rule 2 therefore does not bind a
 scheduler that keeps the other rules, and a full tracker is reached only by
 breaking one of them (the bench does so with issues one cycle apart). No
-logic is added to reach the count. The layout's own count, with scan, clock tree and repair
+logic is added to reach the count. The specification's ``cells`` limit is a
+ceiling at twice the estimate, because synthesis settings alone move the
+count by half; the estimate of about 50,000 is the figure that the measured
+counts here and in the run records are set against. The layout's own count, with scan, clock tree and repair
 buffers, is kept in the run records.
 
 11 Protocol models

@@ -97,3 +97,12 @@ min    = 1.0
 [[goal]]
 figure = "bench_drain_bursts_per_cycle"
 min    = 0.5
+
+# ------------------------------------------------------------
+#  Outline, fixed at RTL freeze
+# ------------------------------------------------------------
+
+# 230.634 x 139.320 um die: the 5:3 outline at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 32132

@@ -55,8 +55,6 @@ checks all passed on that layout. The RTL is frozen at commit aed42b8
   are the project's own. The scheduler's specification and the LPDDR5X
   device datasheet, which must confirm them, are not available
   (`signoff/pending`, Interface Specification section 5.5).
-- The locked planned size is 100,000 cells, twice the about 50,000 of the
-  requirements (`signoff/pending`).
 - The DRC deck ran on 68 of the die's 336 windows, and LVS and DRC take the
   register files and PHY macros as black boxes at their LEF pins.
 - The PHY's internal clock stands 14.9 ps from the mean register arrival at

@@ -519,8 +519,11 @@ WRITE_BUSY         The write is stored and sets the state. A merge in flight sti
                    completes and writes back over it. The slot's data is then not
                    specified.
 ISSUE_STATE        The slot is read and sent as stored, and the state becomes FREE.
-                   When the slot's write or write-back has not landed, the data sent
-                   is not specified.
+                   An issue 1 or 2 cycles after its write sends the slot's earlier
+                   content. An issue exactly 3 cycles after its write reads the slot
+                   in the cycle the write lands and sends the burst being written
+                   (section 8). An issue of a MASKED or MERGING slot sends the
+                   stored burst without its merge.
 ISSUE_SPACING      The issue is sent. Its first DFI cycle replaces the second DFI
                    cycle of the issue before it, whose second half is lost.
 MERGE_STATE        The merge runs as usual and its completion sets READY or FAILED.
@@ -591,14 +594,16 @@ Queue read port          The issue has priority, and a merge is granted only in 
 Queue write port         The merge write-back (cycle m+5) and an ingress write never meet, because
                          the ingress write of cycle m+5 would belong to a burst offered in cycle
                          m+1, when ``chC_wr_ready`` is low. The write-back would win.
-Queue address read and   Never happens in legal traffic. An issue reads its slot 4 or more cycles
-written in one cycle     after the slot's write was accepted, so after it landed. A merge is
+Queue address read and   The read returns the burst being written, never the register files'
+written in one cycle     undefined read-during-write data, so no unknown value reaches a port. In
+                         legal traffic it never happens. An issue reads its slot 4 or more cycles
+                         after the slot's write was accepted, so after it landed. A merge is
                          granted only on a free read port and after its old burst arrived, at least
                          10 cycles after a notice that itself came after the slot's write. A merged
                          slot can be issued from the cycle before its pulse, so its read follows
                          the write-back. The write-back reservation keeps ingress writes out of
                          cycle m+5. Only traffic flagged WRITE_BUSY, ISSUE_STATE or MERGE_STATE can
-                         cause it, and the slot's data is then not specified.
+                         cause it (an issue exactly 3 cycles after its write, for example).
 Merge-buffer entry       Never read and written in one cycle. An entry is granted only after its
                          buffer write was sampled, and is reused only after its write-back in cycle
                          m+5.

@@ -18,7 +18,7 @@ include $(ROOT)/flow/flow.mk
 # ----------------------------------------------------------------------------
 
 # The order puts the quick checks first, so a broken source fails early.
-ci: docs-check model-test function flow-ci early
+ci: docs-check model-test function bench-4state flow-ci early
 	@echo "CI: all steps passed"
 
 test: ci
@@ -61,6 +61,41 @@ mutants:
 coverage:
 	signoff run $(SIGNOFF_CONFIG) --only coverage -j $(SIGNOFF_CORES) \
 	    --out build/signoff/coverage
+
+# ----------------------------------------------------------------------------
+#  Four-state bench
+# ----------------------------------------------------------------------------
+
+# The sign-off bench runs in two states, so the same runs are repeated in the
+# simulator, where an unknown value shows. A run passes on exit 0 with a
+# BENCH PASS line and no BENCH FAIL line.
+BENCH4_DIR     := build/bench4
+BENCH4_TESTS   := workload merge_stress errors codes reset full protocol regs
+BENCH4_TIMEOUT := 120
+
+.PHONY: bench-4state
+
+bench-4state:
+	mkdir -p $(BENCH4_DIR)
+	simulator="$(firstword $(call SIM_RUN,wdp_tb,tb/bench.f))"; \
+	[ -n "$$simulator" ] && [ -x "$$simulator" ] || { \
+	    echo "bench-4state: FAIL no simulator command"; exit 1; }
+	status=0; failed=""; \
+	for test in $(BENCH4_TESTS); do \
+	    log=$(BENCH4_DIR)/$$test.log; \
+	    code=0; \
+	    timeout $(BENCH4_TIMEOUT) $(call SIM_RUN,wdp_tb,tb/bench.f) +test=$$test > $$log 2>&1 || code=$$?; \
+	    if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
+	        echo "bench-4state: $$test PASS"; \
+	    else \
+	        status=1; failed="$$failed $$test"; \
+	        echo "bench-4state: $$test FAIL (exit $$code, log $$log)"; \
+	        grep -E "^(MISMATCH|PART .* FAILED|BENCH FAIL)" $$log | head -20 || tail -10 $$log; \
+	    fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "bench-4state: all runs passed"; \
+	else echo "bench-4state: FAIL$$failed"; fi; \
+	exit $$status
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_CORES) \

@@ -1137,6 +1137,7 @@ module wdp_tb;
       close_channel(c);
     end
     check_register_port();
+    check_known();
     if (cycle >= watchdog_limit) begin
       $display("MISMATCH cycle %0d: watchdog expired in run %s", cycle, test_name);
       $display("BENCH FAIL (watchdog)");
@@ -1182,11 +1183,13 @@ module wdp_tb;
       end
     end
 
+    // A queue read in the cycle its slot is written returns the burst being written, so
+    // writes land before the issue reads of the same cycle.
     if (!shadow) begin
       check_outputs(c, at);
       finish_merge(c, at);
-      read_queue_for_issues(c, at);
       land_writes(c, at);
+      read_queue_for_issues(c, at);
     end
 
     // Transfers: checks use the state at the start of the cycle
@@ -1603,6 +1606,73 @@ module wdp_tb;
     issue_queue[c].delete();
     rdcmd_queue[c].delete();
     generate_on[c] = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Unknown values at the outputs
+  // ==========================================================================
+
+  // Only a four-state simulator can see X or Z. Read data and its check bits are judged
+  // from the first read pulse after a reset, and the DFI write data from the first DFI
+  // write cycle, because both may be unknown until then. The bench may not reach inside
+  // the design, so the macros' DFI write pins are judged at phyC_tx_data and phyC_tx_en,
+  // where the macro model repeats them one cycle later.
+  localparam int KNOWN_SETTLE = 4;
+
+  bit read_data_armed [CHANNELS];
+  bit tx_data_armed   [CHANNELS];
+  bit unknown_now     [string];
+
+  // A signal is reported when it turns unknown, and again only after it was known
+  function automatic void expect_known(string name, bit unknown);
+    if (unknown && !unknown_now.exists(name)) begin
+      fail($sformatf("%s carries X or Z", name));
+    end
+    if (unknown) unknown_now[name] = 1'b1;
+    else unknown_now.delete(name);
+  endfunction
+
+  function automatic void check_known();
+    string channel;
+    if (in_shadow(cycle) || cycle < reset_release + KNOWN_SETTLE) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        read_data_armed[c] = 1'b0;
+        tx_data_armed[c]   = 1'b0;
+      end
+      unknown_now.delete();
+      return;
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      channel = $sformatf("ch%0d", c);
+      if (rd_valid[c] === 1'b1) read_data_armed[c] = 1'b1;
+      if (tx_en[c] === 1'b1) tx_data_armed[c] = 1'b1;
+
+      expect_known({channel, "_wr_ready"}, $isunknown(wr_ready[c]));
+      expect_known({channel, "_issue_ready"}, $isunknown(issue_ready[c]));
+      expect_known({channel, "_rdcmd_ready"}, $isunknown(rdcmd_ready[c]));
+      expect_known({channel, "_rd_valid"}, $isunknown(rd_valid[c]));
+      expect_known({channel, "_rd_err"}, $isunknown(rd_err[c]));
+      expect_known({channel, "_merge_valid"}, $isunknown(merge_valid[c]));
+      expect_known({channel, "_merge_slot"}, $isunknown(merge_slot[c]));
+      expect_known({channel, "_merge_err"}, $isunknown(merge_err[c]));
+      if (read_data_armed[c]) begin
+        expect_known({channel, "_rd_data"}, $isunknown(rd_data[c]));
+        expect_known({channel, "_rd_ecc"}, $isunknown(rd_ecc[c]));
+      end
+
+      expect_known($sformatf("phy%0d_tx_en (dfi_wrdata_en one cycle earlier)", c), $isunknown(tx_en[c]));
+      if (tx_data_armed[c]) begin
+        expect_known($sformatf("phy%0d_tx_data[127:0] (dfi_wrdata one cycle earlier)", c),
+                     $isunknown(tx_data[c][127:0]));
+        expect_known($sformatf("phy%0d_tx_data[143:128] (dfi_wrdata_dmi one cycle earlier)", c),
+                     $isunknown(tx_data[c][143:128]));
+      end
+    end
+
+    expect_known("reg_ack", $isunknown(reg_ack));
+    expect_known("reg_rdata", $isunknown(reg_rdata));
+    expect_known("scan_out", $isunknown(scan_out));
   endfunction
 
   // ==========================================================================
@@ -2521,14 +2591,16 @@ module wdp_tb;
   // --------------------------------------------------------------------------
 
   task automatic run_protocol();
-    int storm;
-    int batch;
-    int last;
-    int start;
-    bit merge_error;
-    int count;
-    int merges;
-    int at;
+    burst_t    burst;
+    dfi_pair_t sent;
+    int        storm;
+    int        batch;
+    int        last;
+    int        start;
+    bit        merge_error;
+    int        count;
+    int        merges;
+    int        at;
     watchdog_limit = 6000;
     initial_reset();
     read_params();
@@ -2577,8 +2649,6 @@ module wdp_tb;
     check_first_error(0, 0, 0);
     part_end();
 
-    // An issue three cycles after the write reads the slot in the cycle the write lands,
-    // which the SRAM model answers with X, so that case is left out here
     part_begin("ISSUE_STATE, issue one and two cycles after the write on both channels");
     for (int c = 0; c < CHANNELS; c++) begin
       for (int gap = 1; gap <= 2; gap++) begin
@@ -2597,6 +2667,37 @@ module wdp_tb;
         check_first_error(c, CODE_ISSUE_STATE, 40 + gap);
         clear_channel_log(c);
       end
+    end
+    part_end();
+
+    // The issue reads the slot in the cycle the write lands, and the queue must return the
+    // burst being written. The model's expectation is checked first, so that a pass cannot
+    // come from the slot's earlier content.
+    part_begin("ISSUE_STATE, issue three cycles after the write sends the new burst on both channels");
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_then_issue(c, 43, random_burst(1'b0));
+      wait_idle();
+      clear_channel_log(c);
+      burst = random_burst(1'b0);
+      start = cycle + 3;
+      write_slot(c, 43, burst, start);
+      issue_slot_at(c, 43, start + 3);
+      while (cycle <= start + 4) wait_cycles(1);
+      sent = burst_to_dfi(burst.data);
+      if (!expect_tx[c].exists(start + 9) || !expect_tx[c].exists(start + 10) ||
+          !expect_tx_check[c][start + 9] ||
+          {expect_tx[c][start + 9], expect_tx[c][start + 10]} !== {sent.first, sent.second}) begin
+        fail($sformatf("ch%0d testbench does not expect the new burst of slot 43 in cycles %0d and %0d", c,
+                       start + 9, start + 10));
+      end
+      wait_idle();
+      if (last_write_at[c] != start || last_issue[c] != start + 3) begin
+        fail($sformatf("ch%0d write in cycle %0d and issue in cycle %0d, planned %0d and %0d", c,
+                       last_write_at[c], last_issue[c], start, start + 3));
+      end
+      check_counters(c);
+      check_first_error(c, CODE_ISSUE_STATE, 43);
+      clear_channel_log(c);
     end
     part_end();
 

@@ -369,7 +369,10 @@ bits of both lanes are then computed over the data as sent.
 The macro's DFI write pins carry D[127:0] with the link check bits on the
 DMI in cycle 5, and D[255:128] with all DMI bits 0 in cycle 6.
 ``dfi_wrdata_en`` is high in those two cycles and low otherwise, and the
-data pins hold their last value while it is low. The stored mask is not
+data pins hold their last value while it is low. The data registers have no
+reset, so from reset to the first issue the data pins (and
+``phyC_tx_data``) hold no specified value, and in a four-state simulation
+they are unknown while ``dfi_wrdata_en`` is low. The stored mask is not
 sent. Only an issue loads the DFI write registers, and a merge never reaches
 the DFI.
 

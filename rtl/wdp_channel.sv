@@ -152,6 +152,7 @@ module wdp_channel #(
     .clk                 (clk),
     .reset               (reset_queue_q),
     .reset_early         (reset_early),
+    .scan_en             (scan_en),
     .issue_valid         (issue_valid),
     .issue_ready         (issue_ready),
     .issue_slot          (issue_slot),

@@ -6,6 +6,7 @@ module wdp_queue (
   input  logic         clk,
   input  logic         reset,
   input  logic         reset_early,
+  input  logic         scan_en,
 
   input  logic         issue_valid,
   output logic         issue_ready,
@@ -69,6 +70,11 @@ module wdp_queue (
   logic         write_enable;
   logic [6:0]   write_address;
   logic [319:0] write_word;
+  logic         collision;
+  logic         collision_q;
+  logic         forward_gclk;
+  logic [319:0] forward_word_q;
+  logic [319:0] sram_read_data;
 
   // ---------------------------------------------------------------------------
   // Issue register
@@ -210,12 +216,39 @@ module wdp_queue (
       .clk           (clk),
       .read_enable   (read_enable),
       .read_address  (read_address),
-      .read_data     (read_data[64*w+63:64*w]),
+      .read_data     (sram_read_data[64*w+63:64*w]),
       .write_enable  (write_enable),
       .write_address (write_address),
       .write_data    (write_word[64*w+63:64*w])
     );
   end
+
+  // Read during write
+  // The register files leave a read of the word being written undefined, so
+  // the written burst is kept for a cycle and replaces the read data. Only
+  // traffic that breaks a scheduler rule reaches this case.
+  assign collision = read_enable && write_enable && read_address == write_address;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      collision_q <= 1'b0;
+    end else begin
+      collision_q <= collision;
+    end
+  end
+
+  clock_gate u_forward_gate (
+    .clk       (clk),
+    .enable    (collision),
+    .scan_en   (scan_en),
+    .gated_clk (forward_gclk)
+  );
+
+  always_ff @(posedge forward_gclk) begin
+    forward_word_q <= write_word;
+  end
+
+  assign read_data = collision_q ? forward_word_q : sram_read_data;
 
   // ---------------------------------------------------------------------------
   // Assertions

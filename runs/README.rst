@@ -56,6 +56,25 @@ branches) and mutants run in CI from this commit on. A later RTL change
 needs a reason from a report, a review or a failing test, and is recorded
 here.
 
+The changes after the freeze are listed below.
+
+==========  ====================================================  =====================================================
+Commit      Reason                                                Change
+==========  ====================================================  =====================================================
+29004e9     failing test: the protocol run's issue exactly three  (the test, kept in as a listed miss until the next
+            cycles after its write sent unknown data in four      commit)
+            states and the old burst in two
+(next)      the test above                                        ``wdp_queue``: a read of the slot being written in the
+                                                                  same cycle returns the written burst, held in a
+                                                                  clock-gated 320-bit register, instead of the
+                                                                  register files' undefined read-during-write data
+==========  ====================================================  =====================================================
+
+With the change, every bench run passes in two and four states, and line
+and branch coverage stay at 100% (443 lines, 130 branches), with 30 of 30
+mutants and 20 of 20 control mutants caught (``make function``, run
+``function_fix`` of 21 December 2026).
+
 3 Recorded figures
 ==================
 

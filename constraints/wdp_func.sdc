@@ -15,8 +15,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # ------------------------------------------------------------
 
 if {[info exists ::env(SCAN_EN)]} {
-    # Sign-off holds scan_en at the mode's value (0). The flow leaves it
-    # free, so that timing repair also fixes hold on the shift paths.
+    # Sign-off and the layout flow hold scan_en at the mode's value (0).
+    # The flow repairs shift-path hold in the shift mode's constraints.
     set_case_analysis $::env(SCAN_EN) [get_ports scan_en]
 }
 

@@ -37,6 +37,12 @@ export FAST_LIB_FILES                = $(BC_NLDM_LIB_FILES) \
 
 export SDC_FILE                      = $(WDP_ROOT)/constraints/wdp_func.sdc
 export WDP_FUNC_SDC                  = $(WDP_ROOT)/constraints/wdp_func.sdc
+export WDP_SHIFT_SDC                 = $(WDP_ROOT)/constraints/wdp_shift.sdc
+
+# scan_en is held at 0 as in the functional mode. Left free, it was timed at
+# the functional clock, which no mode asks for, and took 2,812 setup repair
+# buffers. The tree and ECO hooks repair shift-path hold in the shift mode.
+export SCAN_EN                       = 0
 export LAYER_PARASITICS_FILE         = $(WDP_ROOT)/flow/layer_rc.tcl
 
 # ----------------------------------------------------------------------------
@@ -66,6 +72,16 @@ export PIN_ORDER_FILE                = $(WDP_BUILD)/pin_order.txt
 export PRE_GLOBAL_PLACE_TCL          = $(WDP_ROOT)/flow/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL         = $(WDP_ROOT)/flow/scan_stitch.tcl
 
+# Port buffers return to their pins, and spare groups go in, after the
+# placement repair and before legalisation:
+# 7 by 4 groups over each channel's logic, 504 cells. The structure check
+# sees their open outputs as unloaded cells and the equivalence proof drops
+# them with the tap cells; the own scan, reset and clock checks leave out
+# every instance named spare_*.
+export PRE_DETAIL_PLACE_TCL          = $(WDP_ROOT)/flow/detail_place_setup.tcl
+export SPARE_COLUMNS                 = 7
+export SPARE_ROWS                    = 4
+
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PLACE_DENSITY                 = 0.60
@@ -84,6 +100,7 @@ export SKIP_CTS_REPAIR_TIMING        = 1
 export PHY_CLOCK_ADVANCE             = 90
 export SRAM_CLOCK_ADVANCE            = 55
 export CLOCK_ESTIMATE_BIAS           = 20
+export MACRO_TAP_MARGIN              = 30
 
 # ----------------------------------------------------------------------------
 #  Timing repair
@@ -92,6 +109,10 @@ export CLOCK_ESTIMATE_BIAS           = 20
 # Routing and extraction took hold from this margin down to 1.3 ps at FF
 # in the first full pass.
 export HOLD_SLACK_MARGIN             = 10
+
+# The scan_en distribution runs at the slew limit on placement estimates,
+# and routed wires took ten clock-gate SE pins 5 ps over it.
+export SLEW_MARGIN                   = 10
 
 # ----------------------------------------------------------------------------
 #  Routing
@@ -106,8 +127,9 @@ export PRE_GLOBAL_ROUTE_TCL          = $(WDP_ROOT)/flow/route_setup.tcl
 #  Finish
 # ----------------------------------------------------------------------------
 
-# Plain fillers only, because decap cells placed after routing can break
-# spacing to the wires.
+# The platform appends the fillers and decap cells of its other flavours to
+# this list, so the fill holds decaps too. Sign-off's DRC has found no
+# marker beside them.
 export FILL_CELLS                    = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 
 # The routed layout gets a hold repair on its extracted wires before the
@@ -115,4 +137,11 @@ export FILL_CELLS                    = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 # its own here.
 export POST_DENSITY_FILL_TCL         = $(WDP_ROOT)/flow/eco.tcl
 export ECO_HOLD_MARGIN               = 4
+
+# Each macro clock is brought onto its aim on the extracted layout by delay
+# buffers and buffer sizes, and checked again after routing.
+export ECO_TAP_ROUNDS                = 2
+export ECO_PHY_TOLERANCE             = 3
+export ECO_SRAM_TOLERANCE            = 5
+export ECO_DELAY_STEP                = 10
 export ECO_FILL_CELLS                = $(FILL_CELLS)

@@ -20,45 +20,12 @@ set mean [mean_clock_arrival clk slow]
 utl::info FLW 983 [format "mean register clock arrival at SS %.1f ps" $mean]
 
 # ----------------------------------------------------------------------------
-#  Tree nets with their polarity
+#  Tree nets
 # ----------------------------------------------------------------------------
 
-# Nets are followed from clk through buffers and inverters and never past a
-# clock gate, so that a register file is hung on the free-running clock.
-proc is_repeater {master} {
-    return [regexp {^(BUF|INV|CKINV|HB)} [$master getName]]
-}
-
-set clock_nets {}
-set pending [list [list [[$block findBTerm clk] getNet] 0]]
-while {[llength $pending] > 0} {
-    lassign [lindex $pending 0] net inverted
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![is_repeater [$inst getMaster]]} {
-            continue
-        }
-        set flip [expr {[string match *INV* [[$inst getMaster] getName]] ? !$inverted : $inverted}]
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                if {!$flip} {
-                    lappend clock_nets [list $inst [$output getMTerm] [$output getNet]]
-                }
-                lappend pending [list [$output getNet] $flip]
-            }
-        }
-    }
-}
+source $::env(WDP_ROOT)/flow/clock_taps.tcl
+set clock_nets [upright_tree_nets $block]
 utl::info FLW 984 "[llength $clock_nets] upright tree nets"
-
-proc pin_arrival {name} {
-    return [get_property [get_pins $name] arrival_max_rise]
-}
-
-proc centre {box} {
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # ----------------------------------------------------------------------------
 #  Macro clocks
@@ -99,39 +66,20 @@ dict for {name pins} $macros {
 }
 global_connect
 
-proc choose_source {pin_x pin_y wanted} {
-    set best ""
-    set best_cost 0
-    foreach entry $::clock_nets {
-        lassign $entry driver mterm net
-        if {[string match macro_clock_* [$net getName]]} {
-            continue
-        }
-        lassign [centre [$driver getBBox]] x y
-        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
-        set arrival [pin_arrival "[$driver getName]/[$mterm getName]"]
-        set cost [expr {abs($arrival - $wanted) + max(0.0, $distance - 60.0)}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $net
-            set best_cost $cost
-        }
-    }
-    return $best
-}
-
 # First guess on placement wires, 20 ps through the new buffer
 foreach entry $buffers {
     lassign $entry buffer inst pin pin_x pin_y lead
-    [$buffer findITerm A] connect [choose_source $pin_x $pin_y [expr {$mean - $lead - 20.0}]]
+    [$buffer findITerm A] connect [choose_source $::clock_nets $pin_x $pin_y [expr {$mean - $lead - 20.0}]]
 }
 detailed_placement
 
 # The choice is made again on global routes. Placement wires put the tree
 # about 20 ps and the long macro clock nets about 40 ps later than the
-# extracted layout does, which is more than the PHY's tolerance. Global
-# routes still put a macro clock pin about CLOCK_ESTIMATE_BIAS later against
-# the registers than extraction, so each lead is aimed that much short.
-set bias [expr {double($::env(CLOCK_ESTIMATE_BIAS))}]
+# extracted layout does. Global routes still miss the extracted arrival of a
+# macro pin by up to 25 ps either way, so each macro is aimed
+# MACRO_TAP_MARGIN early here, and the ECO stage adds the delay that brings
+# it onto its aim on extracted wires.
+set bias [expr {double($::env(CLOCK_ESTIMATE_BIAS)) - double($::env(MACRO_TAP_MARGIN))}]
 for {set round 0} {$round < 3} {incr round} {
     global_route
     estimate_parasitics -global_routing
@@ -140,7 +88,7 @@ for {set round 0} {$round < 3} {incr round} {
         lassign $entry buffer inst pin pin_x pin_y lead
         set input  [$buffer findITerm A]
         set delay  [expr {[pin_arrival "[$inst getName]/$pin"] - [pin_arrival "[$buffer getName]/A"]}]
-        set source [choose_source $pin_x $pin_y [expr {$mean - $lead + $bias - $delay}]]
+        set source [choose_source $::clock_nets $pin_x $pin_y [expr {$mean - $lead + $bias - $delay}]]
         if {$source ne [$input getNet]} {
             $input disconnect
             $input connect $source
@@ -165,6 +113,13 @@ set_dont_touch [get_cells macro_clock_buffer_*]
 
 estimate_parasitics -placement
 repair_timing_helper
+
+# The flow holds scan_en at 0, as the functional mode does, so no setup
+# repair buffers its paths. Shift paths get their hold repair in the shift
+# mode's constraints, and the functional ones are read back afterwards.
+read_sdc $::env(WDP_SHIFT_SDC)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+read_sdc $::env(WDP_FUNC_SDC)
 detailed_placement
 check_placement -verbose
 

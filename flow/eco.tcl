@@ -34,14 +34,152 @@ report_worst_slack -max -digits 1 >> $::env(REPORTS_DIR)/6_eco.rpt
 report_checks -path_delay min -group_path_count 10 >> $::env(REPORTS_DIR)/6_eco.rpt
 
 # ----------------------------------------------------------------------------
+#  Macro clock taps
+# ----------------------------------------------------------------------------
+
+# The tree stage hangs each macro early on global routes. Here, on extracted
+# wires and without derates as the clock report reads them, each macro clock
+# is brought onto the middle of its window: the PHY's internal clock on the
+# mean register arrival, and the register files SRAM_CLOCK_ADVANCE ahead.
+# Delay buffers go in behind the macro buffer while the macro is more than
+# ECO_DELAY_STEP early, and then the buffer and the last delay buffer take
+# the sizes that land nearest the aim. The cells stand side by side, so the timer judges each try at
+# once. Rounds end with routing and extraction.
+source $::env(WDP_ROOT)/flow/clock_taps.tcl
+set block [ord::get_db_block]
+set ::dbu [$block getDbUnitsPerMicron]
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set ::tap_sizes {}
+foreach size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {
+    foreach flavour {R L} {
+        lappend ::tap_sizes [[ord::get_db] findMaster BUFx${size}_ASAP7_75t_$flavour]
+    }
+}
+
+proc macro_offset {inst pin lead mean} {
+    return [expr {[pin_arrival "[$inst getName]/$pin"] - ($mean - $lead)}]
+}
+
+proc macro_offsets {block} {
+    set mean [mean_register_arrival $block]
+    set offsets {}
+    foreach entry [macro_clock_buffers $block] {
+        lassign $entry buffer inst pin lead last
+        lappend offsets [list {*}$entry [macro_offset $inst $pin $lead $mean]]
+    }
+    return [list $mean $offsets]
+}
+
+proc write_macro_offsets {stream label mean offsets} {
+    puts $stream [format "%s: mean register arrival at SS %.1f ps" $label $mean]
+    foreach entry $offsets {
+        lassign $entry buffer inst pin lead last offset
+        set chain [expr {$last eq $buffer ? 0 : [lindex [split [$last getName] _] end] + 1}]
+        puts $stream [format "  %-52s lead %4.0f  off its aim %+6.1f ps  %s, %d delay cells" \
+            "[$inst getName]/$pin" $lead $offset [[$buffer getMaster] getName] $chain]
+    }
+}
+
+proc best_size {cell inst pin lead mean} {
+    set best [$cell getMaster]
+    set best_offset [macro_offset $inst $pin $lead $mean]
+    foreach master $::tap_sizes {
+        $cell swapMaster $master
+        set offset [macro_offset $inst $pin $lead $mean]
+        if {abs($offset) < abs($best_offset)} {
+            set best $master
+            set best_offset $offset
+        }
+    }
+    $cell swapMaster $best
+    return $best_offset
+}
+
+proc tune_macro {block entry mean tolerance} {
+    lassign $entry buffer inst pin lead last offset
+    set cells [list $buffer]
+    if {$last ne $buffer} {
+        lappend cells $last
+    }
+    foreach cell $cells {
+        unset_dont_touch [get_cells [$cell getName]]
+    }
+    set offset [macro_offset $inst $pin $lead $mean]
+    set added [expr {$last eq $buffer ? 0 : [lindex [split [$last getName] _] end] + 1}]
+    while {$offset < -max($tolerance, $::env(ECO_DELAY_STEP)) && $added < 8} {
+        set name "[$buffer getName]_delay_$added"
+        set cell [odb::dbInst_create $block $::delay_master $name]
+        set net  [odb::dbNet_create $block [string map {buffer_ ""} $name]]
+        $net setSigType CLOCK
+        set output [$last findITerm Y]
+        set macro_net [$output getNet]
+        $output disconnect
+        $output connect $net
+        [$cell findITerm A] connect $net
+        [$cell findITerm Y] connect $macro_net
+        $cell setLocation {*}[$last getLocation]
+        $cell setPlacementStatus PLACED
+        if {$last ne $buffer} {
+            set cells [lrange $cells 0 end-1]
+        }
+        lappend cells $cell
+        set last $cell
+        incr added
+        set offset [macro_offset $inst $pin $lead $mean]
+    }
+    foreach cell $cells {
+        set offset [best_size $cell $inst $pin $lead $mean]
+    }
+    set_dont_touch [get_cells [list [$buffer getName] "[$buffer getName]_delay_*"]]
+    return $offset
+}
+
+set tap_report [open $::env(REPORTS_DIR)/6_macro_taps.rpt w]
+unset_timing_derate
+lassign [macro_offsets $block] mean offsets
+write_macro_offsets $tap_report "on the routed tree" $mean $offsets
+remove_fillers
+for {set round 0} {$round < $::env(ECO_TAP_ROUNDS)} {incr round} {
+    global_route -start_incremental
+    set tuned 0
+    foreach entry $offsets {
+        lassign $entry buffer inst pin lead last offset
+        set tolerance [expr {[[$inst getMaster] getName] eq "phy_dfi_dp" ? $::env(ECO_PHY_TOLERANCE) : $::env(ECO_SRAM_TOLERANCE)}]
+        if {abs($offset) > $tolerance} {
+            tune_macro $block $entry $mean $tolerance
+            incr tuned
+        }
+    }
+    if {$tuned == 0} {
+        global_route -end_incremental
+        break
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_taps_drc.rpt -verbose 0
+    annotate_corners
+    unset_timing_derate
+    lassign [macro_offsets $block] mean offsets
+    write_macro_offsets $tap_report "after round $round, $tuned macros tuned" $mean $offsets
+}
+close $tap_report
+read_sdc $::env(WDP_FUNC_SDC)
+annotate_corners
+
+# ----------------------------------------------------------------------------
 #  Hold repair
 # ----------------------------------------------------------------------------
 
 # Only hold is repaired here. The earlier stages leave setup met, and a setup
 # repair on a routed layout moves more cells than a patch should.
-remove_fillers
 global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+read_sdc $::env(WDP_SHIFT_SDC)
+annotate_corners
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+read_sdc $::env(WDP_FUNC_SDC)
+annotate_corners
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -58,5 +196,12 @@ global_connect
 annotate_corners
 report_worst_slack -min -digits 1 >> $::env(REPORTS_DIR)/6_eco.rpt
 report_worst_slack -max -digits 1 >> $::env(REPORTS_DIR)/6_eco.rpt
+
+set tap_report [open $::env(REPORTS_DIR)/6_macro_taps.rpt a]
+unset_timing_derate
+lassign [macro_offsets $block] mean offsets
+write_macro_offsets $tap_report "after the hold repair" $mean $offsets
+close $tap_report
+read_sdc $::env(WDP_FUNC_SDC)
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

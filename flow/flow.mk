@@ -121,7 +121,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
 #  Placement: scan chains, pins, global and detailed placement
 # ----------------------------------------------------------------------------
 
-FLOW_PLACE_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,scan_stitch.tcl pins.tcl place_setup.tcl)
+FLOW_PLACE_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,scan_stitch.tcl pins.tcl place_setup.tcl detail_place_setup.tcl spares.tcl)
 
 $(FLOW_PIN_ORDER): $(WDP_ROOT)/scripts/pin_order.py
 	python3 $< $@
@@ -161,7 +161,7 @@ checks-selftest: $(FLOW_RESULTS)/3_place.odb $(WDP_ROOT)/flow/checks.tcl
 #  Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
-FLOW_CTS_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,cts_setup.tcl cts_finish.tcl layer_rc.tcl)
+FLOW_CTS_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,cts_setup.tcl cts_finish.tcl clock_taps.tcl layer_rc.tcl)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_SCRIPTS) $(FLOW_FUNC_SDC)
 	$(FLOW_ORFS) do-cts
@@ -169,7 +169,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_SCRIPTS) $(FLO
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(WDP_ROOT)/flow/route_setup.tcl
 	$(FLOW_ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(WDP_ROOT)/flow/eco.tcl
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(WDP_ROOT)/flow/eco.tcl $(WDP_ROOT)/flow/clock_taps.tcl
 	$(FLOW_ORFS) do-finish
 
 $(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
@@ -185,7 +185,7 @@ HANDOFF_LIBS_ss     := $(FLOW_CELL_LIBS_SS) $(HANDOFF_MACRO_LIBS) $(FLOW_PHY_LIB
 HANDOFF_LIBS_tt     := $(subst _SS_,_TT_,$(FLOW_CELL_LIBS_SS)) $(HANDOFF_MACRO_LIBS) $(WDP_ROOT)/views/phy_dfi_dp_tt.lib
 HANDOFF_LIBS_ff     := $(subst _SS_,_FF_,$(FLOW_CELL_LIBS_SS)) $(HANDOFF_MACRO_LIBS) $(WDP_ROOT)/views/phy_dfi_dp_ff.lib
 HANDOFF_VIEWS       := $(addprefix $(HANDOFF_DIR)/,wdp.gds wdp.lef wdp_ss.lib wdp_tt.lib wdp_ff.lib \
-                         wdp.v wdp.spef wdp_func.sdc wdp_shift.sdc pin_order.txt \
+                         wdp.v wdp.spef wdp_func.sdc wdp_shift.sdc pin_order.txt spare_cells.txt \
                          phy_dfi_dp.lef phy_dfi_dp_ss.lib phy_dfi_dp_tt.lib phy_dfi_dp_ff.lib)
 
 HANDOFF_RUN          = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
@@ -228,6 +228,10 @@ $(HANDOFF_DIR)/wdp_shift.sdc: $(FLOW_RESULTS)/6_final.def $(WDP_ROOT)/constraint
 	VIEW_KIND=sdc VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_ss)" VIEW_SDC=$(WDP_ROOT)/constraints/wdp_shift.sdc \
 	    $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_shift_sdc.log 2>&1
 
+$(HANDOFF_DIR)/spare_cells.txt: $(FLOW_RESULTS)/6_final.def $(WDP_ROOT)/flow/views.tcl
+	mkdir -p $(@D)
+	VIEW_KIND=spares VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_tt)" $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_spares.log 2>&1
+
 $(HANDOFF_DIR)/pin_order.txt: $(FLOW_PIN_ORDER)
 	mkdir -p $(@D)
 	cp $< $@
@@ -235,6 +239,11 @@ $(HANDOFF_DIR)/pin_order.txt: $(FLOW_PIN_ORDER)
 $(HANDOFF_DIR)/phy_dfi_dp%: $(WDP_ROOT)/views/phy_dfi_dp%
 	mkdir -p $(@D)
 	cp $< $@
+
+# The manifest, the LEF and Liberty checks of the views, and the cell counts
+# by class of each stage
+include $(WDP_ROOT)/flow/handoff_checks.mk
+include $(WDP_ROOT)/flow/cell_classes.mk
 
 # ----------------------------------------------------------------------------
 #  Equivalence with the RTL
@@ -302,10 +311,22 @@ OWN_CTS_SPEF        := $(FLOW_RESULTS)/6_final.spef
 -include $(wildcard $(WDP_ROOT)/flow/own_checks.mk)
 
 SIGNOFF_OUT         := build/signoff/wdp
+SIGNOFF_ARGS        ?=
 
-.PHONY: signoff
-signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def $(SYNTH_NETLIST)
+# The PHY views are generated again, so that sign-off holds the committed
+# ones to the generator's output. The released block views are held to the
+# hand-off views of the same layout.
+REBUILT_DIR         := $(WDP_ROOT)/build/rebuilt
+
+.PHONY: signoff rebuilt-views
+rebuilt-views:
+	rm -rf $(REBUILT_DIR)
+	mkdir -p $(REBUILT_DIR)/views
+	python3 $(WDP_ROOT)/views/gen_phy_views.py --out $(REBUILT_DIR)/views
+
+signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def $(SYNTH_NETLIST) \
+         handoff rebuilt-views
 	cd $(WDP_ROOT); status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -C $(WDP_ROOT) own-checks || status=1; \
 	exit $$status

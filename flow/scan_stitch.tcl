@@ -34,30 +34,119 @@ proc is_reset_flop {inst} {
 #  Chain order
 # ----------------------------------------------------------------------------
 
-# The flops are cut into 16 horizontal bands of equal count. In each band the
-# lower half runs east and the upper half back west, so every chain starts
-# and ends near the west edge, where its scan ports are. The last flop of a
-# chain is the reset flop nearest to the west end of its band, taken from a
-# neighbouring band where its own has none.
-set flops [lsort -integer -index 2 $flops]
-set total [llength $flops]
-set west_edge [[$block getCoreArea] xMin]
-set bands {}
+# A shift path between flops behind different clock gates takes the derates
+# on both branches of the tree below their common point, and needs hold
+# buffers. The flops are therefore chained gate by gate. Each gate's flops
+# form one group, and the free-running flops one group in each of 16
+# horizontal bands. Groups are taken in bands from south to north, west to
+# east and back, each group's flops in rows of 5 um in the same way. The
+# sequence is cut into 16 chains of equal count, and each chain ends on a
+# reset flop of its last group.
+proc clock_group {inst y bands band_height y0} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [[$iterm getInst] getName]
+        }
+    }
+    return "free_[expr {min($bands - 1, int(($y - $y0) / $band_height))}]"
+}
+
+proc serpentine {items x_index y_index row} {
+    set rows [dict create]
+    foreach item $items {
+        dict lappend rows [expr {int([lindex $item $y_index] / $row)}] $item
+    }
+    set order {}
+    set east 1
+    foreach key [lsort -integer [dict keys $rows]] {
+        set sorted [lsort -integer -index $x_index [dict get $rows $key]]
+        if {!$east} {
+            set sorted [lreverse $sorted]
+        }
+        set order [concat $order $sorted]
+        set east [expr {!$east}]
+    }
+    return $order
+}
+
+set core        [$block getCoreArea]
+set core_height [expr {[$core yMax] - [$core yMin]}]
+set band_height [expr {$core_height / double($chains)}]
+set groups [dict create]
+foreach flop $flops {
+    lassign $flop inst x y
+    dict lappend groups [clock_group $inst $y $chains $band_height [$core yMin]] $flop
+}
+
+set centres {}
+dict for {name members} $groups {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $members {
+        set sum_x [expr {$sum_x + [lindex $flop 1]}]
+        set sum_y [expr {$sum_y + [lindex $flop 2]}]
+    }
+    lappend centres [list $name [expr {round($sum_x / [llength $members])}] \
+                                [expr {round($sum_y / [llength $members])}]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set sequence {}
+foreach centre [serpentine $centres 1 2 [expr {round($band_height)}]] {
+    set members [serpentine [dict get $groups [lindex $centre 0]] 1 2 [expr {5 * $dbu}]]
+    foreach flop $members {
+        lappend sequence [list [lindex $flop 0] [lindex $centre 0]]
+    }
+}
+utl::info FLW 945 "[dict size $groups] clock groups in the chain order"
+
+set total [llength $sequence]
+set orders {}
 set tails {}
-set taken [dict create]
 for {set chain 0} {$chain < $chains} {incr chain} {
     set first [expr {$chain * $total / $chains}]
     set last  [expr {($chain + 1) * $total / $chains - 1}]
-    set band  [lrange $flops $first $last]
-    set centre [lindex $band [expr {[llength $band] / 2}] 2]
+    set order {}
+    foreach entry [lrange $sequence $first $last] {
+        lappend order [lindex $entry 0]
+    }
+
+    # The reset flop nearest the end, preferring the last group
+    set last_group [lindex $sequence $last 1]
+    set tail ""
+    for {set index $last} {$index >= $first} {incr index -1} {
+        lassign [lindex $sequence $index] inst group
+        if {[is_reset_flop $inst] && ($group eq $last_group || $tail eq "")} {
+            set tail $inst
+            if {$group eq $last_group} {
+                break
+            }
+        }
+    }
+    lappend orders $order
+    lappend tails $tail
+}
+
+# A chain of gated data flops alone borrows the free reset flop nearest its
+# end from another chain.
+set location [dict create]
+foreach flop $flops {
+    dict set location [lindex $flop 0] [lrange $flop 1 2]
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    if {[lindex $tails $chain] ne ""} {
+        continue
+    }
+    lassign [dict get $location [lindex $orders $chain end]] end_x end_y
     set best ""
     set best_distance 0
     foreach flop $flops {
         lassign $flop inst x y
-        if {![is_reset_flop $inst] || [dict exists $taken $inst]} {
+        if {![is_reset_flop $inst] || $inst in $tails} {
             continue
         }
-        set distance [expr {($x - $west_edge) + abs($y - $centre)}]
+        set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $inst
             set best_distance $distance
@@ -66,28 +155,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     if {$best eq ""} {
         utl::error FLW 941 "no reset flop left to end chain $chain on"
     }
-    dict set taken $best 1
-    lappend bands $band
-    lappend tails $best
+    lset tails $chain $best
 }
 
-set orders {}
-foreach band $bands tail $tails {
+set moved {}
+foreach order $orders {
     set kept {}
-    foreach flop $band {
-        if {![dict exists $taken [lindex $flop 0]]} {
-            lappend kept $flop
+    foreach inst $order {
+        if {$inst ni $tails} {
+            lappend kept $inst
         }
     }
-    set half [expr {[llength $kept] / 2}]
-    set east [lsort -integer -index 1 [lrange $kept 0 [expr {$half - 1}]]]
-    set west [lsort -integer -decreasing -index 1 [lrange $kept $half end]]
-    set order {}
-    foreach flop [concat $east $west] {
-        lappend order [lindex $flop 0]
-    }
-    lappend order $tail
-    lappend orders $order
+    lappend moved $kept
+}
+set orders {}
+foreach order $moved tail $tails {
+    lappend orders [concat $order [list $tail]]
 }
 
 # ----------------------------------------------------------------------------
@@ -102,10 +185,17 @@ proc port_net {name} {
     return [$bterm getNet]
 }
 
+# Each scan_in gets a port buffer, which the detailed placement hook puts
+# beside its pin, since the chain's first flop can stand far from the edge.
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set chain 0
 foreach order $orders {
-    set previous [port_net "scan_in\[$chain\]"]
+    set in_buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$chain"]
+    set previous  [odb::dbNet_create $block "scan_in_buffered_$chain"]
+    [$in_buffer findITerm A] connect [port_net "scan_in\[$chain\]"]
+    [$in_buffer findITerm Y] connect $previous
+    $in_buffer setLocation {*}[[lindex $order 0] getLocation]
+    $in_buffer setPlacementStatus PLACED
     foreach inst $order {
         set scan_input [$inst findITerm SI]
         $scan_input disconnect

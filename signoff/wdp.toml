@@ -79,3 +79,16 @@ reason = "scan chains are stitched after global placement; in the RTL scan_in is
 what   = "unread_input"
 names  = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_wdata[7]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "the only writable register, CTRL, holds reg_wdata[2:0] and [10:8]; counters and logs clear on any write, so the other data bits are read by nothing"
+
+# ------------------------------------------------------------
+#  Generated views
+# ------------------------------------------------------------
+
+# views/gen_phy_views.py writes the PHY views again under build/rebuilt.
+[[rebuilt]]
+committed = "views/phy_dfi_dp*.lib"
+built     = "build/rebuilt/views/phy_dfi_dp*.lib"
+
+[[rebuilt]]
+committed = "views/phy_dfi_dp.lef"
+built     = "build/rebuilt/views/phy_dfi_dp.lef"

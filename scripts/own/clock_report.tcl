@@ -49,7 +49,8 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
 set registers {}
 foreach pin [all_registers -clock_pins] {
     if {![string match fakeregfile_* [get_property [get_cells -of_objects $pin] ref_name]] &&
-        [get_property [get_cells -of_objects $pin] ref_name] ne "phy_dfi_dp"} {
+        [get_property [get_cells -of_objects $pin] ref_name] ne "phy_dfi_dp" &&
+        ![string match spare_* [get_full_name $pin]]} {
         lappend registers $pin
     }
 }
@@ -73,7 +74,8 @@ foreach cell [get_cells -hierarchical -filter "ref_name == phy_dfi_dp"] {
 set flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]] &&
+        ![string match spare_* [$inst getName]]} {
         incr flops
     }
 }

@@ -247,7 +247,8 @@ def main():
 
     try:
         netlist = Netlist(args.netlist)
-        flops = netlist.instances(SCAN_FLOP)
+        # Spare flops stay out of the chains on purpose, inputs tied low.
+        flops = [flop for flop in netlist.instances(SCAN_FLOP) if not flop.startswith("spare_")]
         if not flops:
             raise ChainError("no scan flops in the netlist")
         taken = {}

@@ -254,9 +254,13 @@ After scan shift, functional operation starts with a full reset.
 Each flip-flop is a mux-D scan flop of the SDFH family. Its output is
 ``QN``, so each chain inverts at every stage, and the shift simulation must
 follow that. The flops are swapped after the floorplan, and the 16 chains
-are stitched by location after the first global placement. Each chain
-starts and ends near the west edge and ends on a reset flip-flop, so that
-``scan_out`` is known after reset. SRAMs and macros are not in the chains.
+are stitched after the first global placement, clock gate by clock gate, so
+that a shift path seldom runs between two branches of the tree, where the
+derates on both branches would need a hold buffer. Each gate's flops are
+taken in rows, and the gates in bands across the core. A chain's ends can
+therefore stand anywhere in the core, and each scan port has a buffer
+beside its pin. Each chain ends on a reset flip-flop, so that ``scan_out``
+is known after reset. SRAMs and macros are not in the chains.
 With the register estimate of section 10.1 each chain holds about 850
 flops.
 

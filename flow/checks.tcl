@@ -99,6 +99,7 @@ close $stream
 set heading ""
 set listed 0
 set waived 0
+set spares 0
 set lines [split $setup_report "\n"]
 lappend lines "Warning: end of report"
 foreach line $lines {
@@ -121,13 +122,18 @@ foreach line $lines {
             set analog 1
         }
     }
+    # Spare flops have their clock pin tied low on purpose (flow/spares.tcl).
     if {$analog} {
         incr waived
+    } elseif {[regexp {^Warning: There are [0-9]+ unclocked register} $heading] &&
+              [regexp {^spare_ch[01]_r[0-9]+_c[0-9]+_flop/CLK$} $item]} {
+        incr spares
     } else {
         lappend faults "check_setup: $heading $item"
     }
 }
 utl::info FLW 962 "check_setup: $waived items on the analog ports [join $analog_ports {, }] let through"
+utl::info FLW 963 "check_setup: $spares clock pins of spare flops let through"
 
 # ----------------------------------------------------------------------------
 #  Placement and macros

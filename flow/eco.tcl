@@ -172,8 +172,12 @@ annotate_corners
 
 # Only hold is repaired here. The earlier stages leave setup met, and a setup
 # repair on a routed layout moves more cells than a patch should.
+# scan_en is a constant under the functional constraints, and design repair
+# passes constant nets by, so its limits are repaired with it left free.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 read_sdc $::env(WDP_SHIFT_SDC)
 annotate_corners

@@ -367,17 +367,22 @@ if {[$tech findLayer $low] eq "NULL" || [[$tech findLayer $low] getRoutingLevel]
 #  Scan
 # ----------------------------------------------------------------------------
 
+# Spare flops stay out of the chains and off scan_en, inputs tied low.
 set scan_flops 0
 set plain_flops 0
+set spare_flops 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} {
+    if {[string match SDFH* $master] && [string match spare_* [$inst getName]]} {
+        incr spare_flops
+    } elseif {[string match SDFH* $master]} {
         incr scan_flops
     } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $master]} {
         incr plain_flops
     }
 }
 note "scan flops" $scan_flops
+note "spare flops, out of the chains" $spare_flops
 if {$plain_flops > 0} {
     fail "$plain_flops flip-flops are not scan flops"
 }
@@ -439,7 +444,6 @@ proc scan_step {net} {
     return [list $flops $ports]
 }
 
-set core_west $core_x0
 set seen [dict create]
 set chains_ok 0
 set worst_end 0.0
@@ -451,7 +455,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     set net [$bterm getNet]
     set length 0
-    set first ""
     set last ""
     set ends {}
     while {1} {
@@ -465,9 +468,6 @@ for {set chain 0} {$chain < 16} {incr chain} {
             break
         }
         dict set seen [$inst getName] $chain
-        if {$first eq ""} {
-            set first $inst
-        }
         set last $inst
         incr length
         set net [[$inst findITerm QN] getNet]
@@ -479,17 +479,28 @@ for {set chain 0} {$chain < 16} {incr chain} {
     if {![string match {*$_SDFF*} [$last getName]]} {
         fail "chain $chain ends on [$last getName], which has no reset"
     }
-    foreach end [list $first $last] {
-        set distance [expr {[um [[$end getBBox] xMin]] - $core_west}]
+    # The chains follow the clock gates, so their ends stand anywhere in the
+    # core. Each scan port then has a buffer of its own beside its pin.
+    foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+        set port_term [$block findBTerm $port]
+        set iterms [[$port_term getNet] getITerms]
+        set buffer [lindex $iterms 0]
+        if {[llength $iterms] != 1 || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} {
+            fail "$port does not end on a port buffer of its own"
+            continue
+        }
+        set pin_box [$port_term getBBox]
+        set cell_box [[$buffer getInst] getBBox]
+        set distance [um [expr {abs([$cell_box xMin] - [$pin_box xMin]) + abs([$cell_box yMin] - [$pin_box yMin])}]]
         set worst_end [expr {max($worst_end, $distance)}]
-        if {$distance > $core_w / 4.0} {
-            fail "chain $chain has an end ([$end getName]) [format %.1f $distance] um from the west edge"
+        if {$distance > 10.0} {
+            fail "the buffer of $port stands [format %.1f $distance] um from its pin"
         }
     }
     incr chains_ok
 }
 note "scan chains" $chains_ok
-note "chain ends from west edge (um)" [format "%.1f" $worst_end]
+note "scan port buffers from their pins (um)" [format "%.1f" $worst_end]
 if {[dict size $seen] != $scan_flops} {
     fail "[expr {$scan_flops - [dict size $seen]}] scan flops are in no chain"
 }
@@ -506,6 +517,9 @@ foreach pin [reached_pins [$block findNet scan_en]] {
 set gates 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match SDFH* $master] || [string match ICG* $master]} {
         if {[string match ICG* $master]} {
             incr gates

@@ -245,6 +245,18 @@ $(HANDOFF_DIR)/phy_dfi_dp%: $(WDP_ROOT)/views/phy_dfi_dp%
 include $(WDP_ROOT)/flow/handoff_checks.mk
 include $(WDP_ROOT)/flow/cell_classes.mk
 
+# Clock arrivals at both ends of the worst setup paths of the final layout
+PATHS_COUNT         ?= 12
+
+.PHONY: path-clocks
+path-clocks: $(FLOW_RESULTS)/6_final.def
+	PATHS_LIBS="$(FLOW_CELL_LIBS_SS) $(FLOW_MACRO_LIBS_SS)" PATHS_DB=$(FLOW_RESULTS)/6_final.odb \
+	PATHS_SPEF=$(FLOW_RESULTS)/6_final.spef PATHS_SDC=$(FLOW_FUNC_SDC) PATHS_COUNT=$(PATHS_COUNT) \
+	PATHS_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
+	    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/path_clocks.tcl > $(WDP_BUILD)/path_clocks.log 2>&1 || \
+	    { tail -5 $(WDP_BUILD)/path_clocks.log; exit 1; }
+	sed -n '/^slack /,$$p' $(WDP_BUILD)/path_clocks.log
+
 # ----------------------------------------------------------------------------
 #  Equivalence with the RTL
 # ----------------------------------------------------------------------------

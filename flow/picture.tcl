@@ -16,12 +16,16 @@ if {[info exists ::env(PICTURE_PIXELS)]} {
 }
 set resolution [expr {$height / double($pixels)}]
 
-# A routed layout gets one small picture, of cells, macros and the clock
-# wires
+# A routed layout gets two small pictures: macros and the clock wires, and
+# the placement density
 if {[info exists ::env(PICTURE_PIXELS)]} {
     save_image -resolution $resolution \
         -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         -display_option {Nets/Signal false} $::env(PICTURE_PNG)
+    save_image -resolution $resolution \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+        -display_option [list "Heat Maps/Placement Density" true] ${stem}_density.png
     exit
 }
 

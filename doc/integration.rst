@@ -14,10 +14,13 @@ Heinola-WDP (module ``wdp``) is a flat ASAP7 block that carries the write
 and read data of two x16 LPDDR5X channels between the scheduler and the PHY.
 The chip has two instances, one for each pair of channels. The scheduler
 partition abuts the north edge and the PHY analog slice abuts the south
-edge. The core outline is about 228 x 137 um by the plan's estimate and is
-fixed from the first synthesis (Design Plan, section 10.2). The ports, the
-protocol the scheduler must keep and the registers are defined in the
-Interface Specification.
+edge. The die is 230.634 x 139.320 um and the core 228.474 x 137.160 um
+(Design Plan, section 10.2). The ports, the protocol the scheduler must keep
+and the registers are defined in the Interface Specification.
+
+Figures in these notes come from the layout of commit a8f4829 and its full
+sign-off run (run record Closure), which the release layout repeats, unless
+a section names another run.
 
 
 2 Edges and pins
@@ -26,12 +29,13 @@ Interface Specification.
 2.1 North edge
 --------------
 
-The north edge carries 1,300 pins on M5 and M7. The wide buses
-(``chC_wr_data``, ``chC_wr_ecc``, ``chC_wr_mask``, ``chC_rd_data`` and
-``chC_rd_ecc``) take 1,216 of them in the scheduler's byte-interleaved
-order. Each byte of channel 0 stands beside the same byte of channel 1, and
-each fabric word is laid out as its eight data bytes, then its check byte,
-then, for writes, its mask byte. The order of one write word is shown below.
+The north edge carries 1,300 pins on M5 and M7, which alternate from pin to
+pin. The wide buses (``chC_wr_data``, ``chC_wr_ecc``, ``chC_wr_mask``,
+``chC_rd_data`` and ``chC_rd_ecc``) take 1,216 of them in the scheduler's
+byte-interleaved order. Each byte of channel 0 stands beside the same byte
+of channel 1, and each fabric word is laid out as its eight data bytes, then
+its check byte, then, for writes, its mask byte. The order of one write word
+is shown below.
 
 =========  ==========================================  ====
 Position   Pins                                        Bits
@@ -57,28 +61,40 @@ The pin-order file lists the position and layer of every north pin. It is a
 hand-off view, written by ``make`` from the same script that places the
 pins, and it is the reference where this section and the file differ.
 
+The scheduler partition abuts the north edge with its pins on the same
+tracks, so that each net is a straight connection across the boundary on
+its own layer. Every north port has a buffer beside its pin inside the
+block, and the port net is kept to that buffer, so the pin load that the
+Liberty model gives is the load the scheduler drives. The block's LEF
+blocks M1 to M8 over the whole outline, so the chip routes no wire across
+the block.
+
 2.2 South edge
 --------------
 
 The PHY macro of each channel is centred on the south edge of its half,
 flush with the core, in orientation R0. The ``phyC_*`` ports (290 for each
 channel) stand on M5 straight below the macro's PHY-side pins, and no block
-logic touches them. The PHY slice connects to these ports by abutment.
+logic touches them. The PHY slice connects to these ports by abutment. The
+ports carry no timing arcs in the block's model, since they are wired
+straight to the macro's analog pins.
 
 2.3 West edge
 -------------
 
 The west edge carries ``clk`` at its middle, ``rst_n``, the register port
 and the scan ports, 110 pins on M4 and M6. Their input and output delay is
-470 ps.
+470 ps against the mean register clock arrival. Each ``scan_in`` enters a
+port buffer beside its pin.
 
 
 3 PHY macro views
 =================
 
-The PHY team gave figures for its DFI data-path macro, and the project
-writes the macro's views from them. They serve synthesis, the layout and
-sign-off.
+The architecture gives the figures of the PHY's DFI data-path macro, and the
+project writes the macro's views from them with ``views/gen_phy_views.py``.
+Sign-off holds the committed views to the generator's output. They serve
+synthesis, the layout and sign-off.
 
 The LEF view describes a block of about 60 x 30 um with the properties
 below.
@@ -92,7 +108,7 @@ below.
   V4 and V5 arrays.
 
 The Liberty views are written for the SS, TT and FF corners and hold the
-timing below, which the PHY team gave as single figures.
+timing below, the same at every corner.
 
 ==========================================  =========
 Arc                                         Value
@@ -103,80 +119,176 @@ Arc                                         Value
 internal clock insertion from ``clk``       90 ps
 ==========================================  =========
 
-The insertion delay is written as clock-tree-path arcs, so that the block's
-clock tree reaches the macro pin about 90 ps before its own registers. The
-macro draws 12 mW at full load, which the IR analysis adds.
+The insertion delay is written as clock-tree-path arcs. The macro draws
+12 mW at full load, which the IR analysis adds.
 
 
-4 Clock and reset
-=================
+4 Clock
+=======
 
-The block has one clock, ``clk``, at 1.067 GHz. The register port runs on
-it as well, and there is no other clock and no crossing. The macros and all
-SRAMs are clocked from the block's own tree.
+The block has one clock, ``clk``, at 1.067 GHz (937 ps). The register port
+and scan run on it as well, and there is no other clock and no crossing.
+The macros and all SRAMs are clocked from the block's own tree.
 
-``rst_n`` is synchronous and active low. It must be low for at least 4
-cycles with ``clk`` running. It reaches the logic after three register
-levels, and the ready outputs are low in every cycle in which the logic is
-in reset and high from the first cycle after it (Interface Specification,
-section 9). A reset acts on the whole block. The outputs are unknown until
-the first reset after power-up, and functional operation after scan shift
-starts with a full reset.
+The table below gives the insertion delay from ``clk`` at the slow and fast
+corners, on the extracted layout and without derates.
+
+================================================================  ===========  ===========
+Figure                                                            SS           FF
+================================================================  ===========  ===========
+Mean register clock arrival (ps)                                  378.7        212.5
+Register arrivals, earliest to latest (ps)                        360.4-398.4  201.8-224.4
+Register file clock pins ahead of the mean (ps)                   52.3-60.1    27.5-36.1
+PHY internal clock (clock pin plus 90 ps) off the mean (ps)       0.7          45.1
+================================================================  ===========  ===========
+
+The chip's tree must balance ``clk`` of both instances against the
+scheduler's and the PHY slice's registers at the mean register arrival of
+the block at each corner. Every port budget counts from that arrival
+(Interface Specification, section 2.1). The register files are clocked
+about 55 ps ahead of the mean, and the PHY macro's pin 90 ps ahead so that
+its internal clock lands on the mean. Both leads are the block's own and
+need nothing from the chip. The hand-off Liberty gives the clock pin's
+insertion as a range of clock-tree paths, from the earliest register file
+pin to the latest register. It is written from constraints without a
+driving cell on ``clk`` at each corner in a session of its own.
 
 
-5 Scan
+5 Reset and the quiet window
+============================
+
+``rst_n`` is synchronous and active low, timed like the other west inputs.
+It must be low for at least 4 cycles with ``clk`` running, and it reaches
+the logic after three register levels (Interface Specification, section 9).
+The ready outputs are low while the logic is in reset and high from the
+first cycle after it. A reset acts on the whole block.
+
+After release, ``chC_rdcmd_ready`` stays low for a quiet window of 128
+cycles, in which DFI read data still in flight from before the reset is
+dropped. The scheduler must send no read-command notice before the window
+ends, and must bound each read to 120 cycles from notice to last data
+(rule 2). The outputs are unknown until the first reset after power-up, and
+functional operation after scan shift starts with a full reset.
+
+
+6 Scan
 ======
 
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
-with ``scan_en`` as the shift enable. Shift runs at 100 MHz, and
-``scan_en`` also opens every clock gate. The scan flops have an inverting
-output, so each chain inverts at each stage. Each chain ends on a reset
-flip-flop, so that ``scan_out`` is known after reset. SRAMs and macros are
-not in the chains. The chains are stitched in the layout, and the
-scan-inserted netlist is the view that describes them.
+with ``scan_en`` as the shift enable. The table below gives the chains.
+
+================================  ============================================
+Item                              Value
+================================  ============================================
+Chains                            16, of 902 to 905 flops
+Scan flops                        14,460 (every register but the spares)
+Inversion                         each SDFH stage inverts; the chain report
+                                  gives each chain's parity
+Shift clock                       ``clk`` at 100 MHz (``shift`` mode)
+``scan_en``                       high to shift, and low in the functional
+                                  mode, where sign-off holds it at 0
+Last flop of each chain           a flop with a synchronous reset, so that
+                                  ``scan_out`` is known after reset
+================================  ============================================
+
+``scan_en`` also opens every clock gate. The flops are chained clock gate by
+clock gate, so that a shift path seldom crosses from one branch of the tree
+to another. SRAMs, macros and spare flops are not in the chains. The chains
+are stitched in the layout, and the scan-inserted netlist and the chain
+report of the own scan check describe them. Shift through every chain is
+simulated on the final netlist (``make own-checks``).
 
 
-6 Power
+7 Power
 =======
 
-VDD and VSS are M9 straps of the block's mesh, and the chip's grid connects
-to them. The supply is 0.70 V. The block's own share of the static IR drop
-is 3% (21 mV) on each rail, from its M9 pins to the cells, with 12 mW for
-each PHY macro, 4 mW for each 128x64 SRAM and 3 mW for each 64x64 SRAM
-added to the logic's power (Design Plan, section 8). The drop in the chip's
-grid above M9 adds to it, so the chip's budget must leave that share to the
-block.
+VDD and VSS are M9 straps of the block's mesh, 1.6 um wide at a 13.5 um
+pitch, and they are the block's supply pins in its LEF. The chip's grid
+lands on them from above, and M9 is left unblocked in the LEF for it. The
+supply is 0.70 V.
+
+==========================================================  =============
+Figure                                                      Value
+==========================================================  =============
+Power at the workload, TT (mW)                              215.1
+Static drop on VDD (mV)                                     14.7 (2.10%)
+Static drop on VSS (mV)                                     18.5 (2.65%)
+==========================================================  =============
+
+The power comes from the workload run of the bench on the extracted layout
+at TT, with 12 mW for each PHY macro and the register files' Liberty power,
+which is pessimistic. The drops are static, with the supplies ideal at the
+51 M9 pin shapes of each rail. The block's own drop takes up to 18.5 mV of
+the 21 mV (3%) of the specification, and the drop in the chip's grid above
+M9 adds to it, so the chip's budget must leave the block that share.
 
 
-7 Hand-off views
+8 Spare cells
+=============
+
+Fifty-six spare groups stand over the logic of the two channels, 7 by 4
+over each. A group holds two NAND2, two NOR2, two inverters, an AO22 (a
+multiplexer with one of the inverters), a buffer and a scan flop, 504 cells
+in all, with one tie cell that holds every input low. The outputs are open,
+the groups are in no scan chain and on no clock net, and the flops' clock
+pins are tied low. The hand-off file ``spare_cells.txt`` lists each cell
+with its group, master and location, for a later metal-only change. The
+equivalence proof drops the spares as cells without a function, and the
+own scan, reset and clock checks leave them out by name (``spare_*``).
+
+
+9 Hand-off views
 ================
 
-``make`` builds the views below from a checkout of the repository.
+``make handoff`` builds the views below from a checkout of the repository,
+and writes a manifest beside them with each view's size and checksum, the
+commit and the layout database they came from. ``make handoff-checks``
+holds the LEF and the Liberty models to the layout.
 
-================================  ============================================================
-View                              Content
-================================  ============================================================
-GDS                               layout of the block, merged with the cell and SRAM layouts
-LEF                               abstract of the block with its pins, blockages and M9 supply
-Liberty, SS, TT and FF            timing model of the block at each corner
-Scan-inserted netlist             netlist with the 16 stitched chains
-SPEF                              extracted parasitics of the routed block
-SDC, ``func`` and ``shift``       constraints of each mode
-PHY macro views                   the project's LEF and SS, TT and FF Liberty of ``phy_dfi_dp``
-North pin order                   position and layer of every north pin
-================================  ============================================================
+================================  =========================================  ==========================
+View                              Content                                    Use
+================================  =========================================  ==========================
+``wdp.gds``                       layout, merged with cells and SRAMs        chip assembly
+``wdp.lef``                       abstract with pins, blockages on M1 to M8  chip floorplan and routing
+                                  and the M9 supply pins
+``wdp_ss.lib``                    timing model, SS 0.63 V 100 C              chip setup
+``wdp_tt.lib``                    timing model, TT                           chip power and typical runs
+``wdp_ff.lib``                    timing model, FF                           chip hold
+``wdp.v``                         scan-inserted netlist                      flat timing, ATPG, simulation
+``wdp.spef``                      extracted parasitics                       flat timing
+``wdp_func.sdc``                  constraints of the functional mode         budgets at the chip level
+``wdp_shift.sdc``                 constraints of the shift mode              scan timing at the chip
+``pin_order.txt``                 position and layer of every north pin      scheduler partition
+``spare_cells.txt``               spare cells and their locations            metal-only changes
+``phy_dfi_dp.*``                  PHY macro LEF and Liberty                  chip timing of the macro
+``MANIFEST``                      sizes, checksums, commit and layout        release control
+================================  =========================================  ==========================
+
+The LEF check confirms that every port has a pin on the edge and layer of
+the pin order, that the outline equals the die, and that M1 to M7 are
+blocked while the M9 supply pins stay open. The Liberty check times each
+model at SS and FF under the hand-off constraints and compares the worst
+setup and hold slack of every north and west port with the flat extracted
+layout, within 2 ps, and holds the clock-tree paths to the earliest and
+latest clock sinks. On the release layout the largest difference was 1.1 ps
+at SS and 0.5 ps at FF, and the clock-tree paths ran from 308.6 to 395.0 ps
+at SS and from 170.7 to 255.9 ps at FF. The model leaves out the clock-tree credit that a port
+path shares with its reference register inside the block, so it reads the
+outputs 14 to 21 ps (SS) and 8 to 12 ps (FF) more pessimistic than flat
+timing does. The released LEF
+and Liberty models are also kept in the repository (``release/``).
 
 
-8 Estimates and open items
-==========================
+10 Estimates and open items
+===========================
 
 Some figures are estimates, and some points must be settled outside the
 block.
 
 * The SRAM views are typical only. They carry a 10% derate at the slow and
   fast corners, and any figure that rests on them is an estimate.
-* The PHY macro views are the project's, written from the PHY team's
-  figures, and the same figures stand at all three corners. If the PHY team
+* The PHY macro views are the project's, written from the architecture's
+  figures, and the same figures stand at all three corners. If the PHY
   delivers views of its own, the macro-boundary paths must be closed again
   against them.
 * The fabric and link check matrices and the bit mapping are the project's
@@ -185,3 +297,6 @@ block.
   section 5.5).
 * The scheduler must keep the address rule for masked writes (Interface
   Specification, section 7.2, rule 5), which the block cannot see or check.
+* DRC ran on part of the die's windows only, and DRC and LVS take the
+  register files and PHY macros as black boxes at their LEF pins
+  (README, Status).

@@ -279,10 +279,17 @@ about 90 ps before the register sinks, and the macro's internal registers
 are clocked with the rest of the block.
 
 The SRAM clock pins are taken off the leaf level about 55 ps early, which is
-their hold time of 50 ps with the 10% derate. The exact offset is set from
-the first tree. The early clock removes most hold buffers on the 1,424 timed
-SRAM inputs (address, enables and write data of 18 SRAMs) and gives the
-SRAM read paths the same margin back.
+their hold time of 50 ps with the 10% derate. The early clock removes most
+hold buffers on the 1,424 timed SRAM inputs (address, enables and write data
+of 18 SRAMs) and gives the SRAM read paths the same margin back.
+
+Each macro has a clock buffer of its own beside its clock pins. The tree
+stage taps it about 30 ps early on global routes, whose estimate of a macro
+pin misses the extracted arrival by up to 30 ps either way. The ECO stage
+then adds delay buffers behind it and sizes the buffers on the extracted
+layout until the PHY's internal clock lies within 3 ps of the register mean
+and each SRAM within 5 ps of its 55 ps lead, the middle of its window
+between its hold (20 ps) and the setup of its inputs.
 
 
 7 Floorplan

@@ -7,7 +7,8 @@ Runs
 
 Each layout run is listed below with the stages it reached, all on
 21 December 2026 in the flow variant ``base``. The flow rows come from the
-layout tool's own reports with the flow SDC, which leaves ``scan_en`` free.
+layout tool's own reports with the flow SDC, which left ``scan_en`` free
+until commit a8f4829 and holds it at 0 from then on.
 The sign-off rows come from ``signoff run`` on the extracted layout, in the
 modes ``func`` and ``shift`` at SS, TT and FF, and give the worst setup slack,
 the total negative setup slack and the worst hold slack over all of them.
@@ -30,21 +31,29 @@ Layout                 Stage                 WNS (ps)  TNS (ps)  Hold (ps)  Over
 11:58, with ECO        ECO on extraction     +19.0     0         +10.0      --              0 router   9,668
 11:58, with ECO        sign-off, partial     +28.0     0         +7.9       --              --         --
 11:58, with ECO        sign-off, full        +28.0     0         +7.9       --              0          9,501
+15:48, closure         placement             -83.9     -475.9    +3.0       --              --         9,265
+15:48, closure         global route          +29.3     0         +10.0      --              --         --
+15:48, closure         ECO on extraction     +38.8     0         +10.3      --              0 router   --
+15:48, closure         sign-off, full        +49.7     0         +10.3      --              0          9,647
 =====================  ====================  ========  ========  =========  ==============  =========  ==========
 
 Overflow counts the global-route edges over their adjusted capacity, all of
 which still had free tracks. The sign-off DRC figure counts the markers of
 rules that stock blocks do not break, on the 68 of 336 windows that the check
 ran. The partial sign-off ran only slack and electrical, on a copy of the
-11:58 layout built in the variant ``pass2`` with the same netlist.
+11:58 layout built in the variant ``pass2`` with the same netlist. The
+closure layout was built from a clean checkout of commit a8f4829 and is
+recorded in ``closure.rst``; its sign-off run wrote ``runs/signoff.csv``.
 
 2 Records
 =========
 
-The first synthesis is recorded in ``first_synthesis.rst``, and the layout
-runs above in ``first_full_pass.rst``.
+The first synthesis is recorded in ``first_synthesis.rst``, the layout runs
+of the first full pass in ``first_full_pass.rst``, the closure of the macro
+clocks, cell growth, spare cells and the three-cycle issue test in
+``closure.rst``, and the release in ``release.rst``.
 
-2 RTL freeze
+3 RTL freeze
 ============
 
 The RTL is frozen at commit aed42b8, the RTL that the first full pass took to
@@ -64,7 +73,7 @@ Commit      Reason                                                Change
 29004e9     failing test: the protocol run's issue exactly three  (the test, kept in as a listed miss until the next
             cycles after its write sent unknown data in four      commit)
             states and the old burst in two
-(next)      the test above                                        ``wdp_queue``: a read of the slot being written in the
+54702de     the test above                                        ``wdp_queue``: a read of the slot being written in the
                                                                   same cycle returns the written burst, held in a
                                                                   clock-gated 320-bit register, instead of the
                                                                   register files' undefined read-during-write data
@@ -75,15 +84,15 @@ and branch coverage stay at 100% (443 lines, 130 branches), with 30 of 30
 mutants and 20 of 20 control mutants caught (``make function``, run
 ``function_fix`` of 21 December 2026).
 
-3 Recorded figures
+4 Recorded figures
 ==================
 
 ``runs/signoff.csv`` is written by the sign-off command (``signoff run
 signoff/wdp.toml --record``) and holds the main figures of the full run of
-21 December 2026 on the layout built at 11:58 (commit 563045b). Its record
-check holds later runs within 2% of them.
+21 December 2026 on the closure layout (commit a8f4829, built at 15:48).
+Its record check holds later runs within 2% of them.
 
-4 Sign-off from a clean checkout
+5 Sign-off from a clean checkout
 ================================
 
 ``make signoff`` was run in a fresh clone of commit e239c14 with an empty
@@ -96,3 +105,13 @@ unknown after reset on the RTL and the final netlist, the PHY's internal
 clock 14.9 ps from the register mean at SS (15 ps allowed; 54.1 ps at FF,
 reported), the register files 41 to 58 ps early at SS, and an SLVT share of
 5.2%. The whole target took 44 minutes on 8 threads.
+
+``make signoff SIGNOFF_ARGS=--record`` was run in a fresh clone of commit
+a8f4829 with an empty build folder on 21 December 2026. The layout and the
+hand-off views took about 7 minutes on 8 threads and the sign-off command
+38.5 minutes. It ended with SIGNOFF PASS: 28 checks passed, and lock,
+frozen, antenna, levels, faults and record did not apply (the clone stood
+outside the folder that holds the lock, and the run wrote the record in
+place of comparing it). The project's own checks all passed. A first call
+of the same target with both ``--record`` and ``--release`` was refused by
+the sign-off command, which writes a record only in a run of its own.

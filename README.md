@@ -7,68 +7,94 @@ the scheduler, queues 128 of them in five 128x64 register files, completes
 masked writes by a merge with the old burst held in four 64x64 register
 files, and sends each issued burst to its PHY DFI data-path macro with a
 (136,128) link code per byte lane on DMI. Read bursts come back link-checked,
-corrected and folded into the fabric code. The block has 45,245 cells at
+corrected and folded into the fabric code. The block has 47,183 cells at
 synthesis, 18 SRAMs and two PHY black boxes, one clock and a 32-bit register
 port.
 
-![Layout](runs/first_full_pass.png)
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. Its layout is the one that
+`make signoff` built from a clean checkout of commit a8f4829, where the full
+sign-off gave SIGNOFF PASS (28 checks passed, the rest not applicable) and
+every one of the project's own checks passed; that run wrote
+`runs/signoff.csv`, and the figures below come from it. The release commit
+adds the released views, records and documents, and the release run of
+`make signoff SIGNOFF_ARGS=--release` on a clean checkout of the tagged
+commit is recorded in `runs/release.rst`, added after the tag. The pictures show the release
+layout: the 18 register files, the two PHY macros on the south edge and the
+clock wires, and the placement density.
+
+| Macros and clock wires | Placement density |
+|---|---|
+| ![Release layout, clock wires](runs/release.png) | ![Release layout, placement density](runs/release_density.png) |
+
+Closed in this release: the outline as a locked goal, macro clocks set on
+the extracted layout (PHY within 0.7 ps of the register mean at SS),
+scan chains by clock gate and `scan_en` held in the functional mode (about
+5,600 fewer repair and hold cells), port buffers at their pins, 56 spare
+groups, the queue's read-during-write forwarding with its test, and
+hand-off views checked against the layout with a manifest
+(`runs/closure.rst`).
+
+Open: the check matrices await confirmation (below); the worst setup paths
+keep the clock structure described in `runs/closure.rst`, section 3; DRC ran
+on part of the die and takes the macros as black boxes.
 
 ## Targets and results
 
 The table holds each target of the specification against the measured
-figure. Sign-off figures come from the full sign-off run of 21 December 2026
-on the layout built at 11:58 from commit 563045b (recorded in
-`runs/signoff.csv`) and from the clean rebuild that gave SIGNOFF PASS;
-the SLVT share and clock offsets come from the project's own checks on
-that layout. Figures that rest on the
-typical-only register-file views (their timing, power and IR drop) are
-estimates.
+figure, from the sign-off run of commit a8f4829 (`runs/signoff.csv`,
+`runs/closure.rst`) and the project's own checks on that layout.
+Figures that rest on the typical-only register-file views (their timing,
+power and IR drop) are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Clock | 937 ps (1.067 GHz), scan shift 10 ns | met in `func` and `shift` |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | at least 0 | +28.0 ps (`func`), +9,091 ps (`shift`) |
-| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +26.3 ps SS, +7.9 ps FF |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | at least 0 | +49.7 ps (`func`) |
+| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +20.9 ps SS, +13.9 ps TT, +10.3 ps FF |
 | Write issue to first DFI beat | at most 5 cycles | 5 |
 | Macro read data to scheduler port | at most 6 cycles | 5 |
 | Ingress per channel | 1 burst a cycle | 1.000 (unmasked stream; 0.883 with 12% masked writes) |
 | Drain per channel | 1 burst every 2 cycles | 0.500 |
-| Static IR drop per rail, with macro and SRAM currents | at most 3% (21 mV) | 2.65% (18.6 mV) |
-| SLVT share | at most 25% of cells | 5.2% |
+| Static IR drop per rail, with macro and SRAM currents | at most 3% (21 mV) | 2.65% on VSS (18.5 mV), 2.10% on VDD |
+| SLVT share | at most 25% of cells | 2.7% |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | as specified |
-| Outline, starting utilization | about 5:3, 52% | 228.5 x 137.2 um core (1.67), 52.0% at first synthesis |
-| Cells | about 50,000 | 45,245 at synthesis (`MERGE_ENTRIES` = 48), 59,299 placed with scan, tree and repair |
+| Die area | at most 32,132 um2 | 32,132 um2 (230.634 x 139.320 um) |
+| Cells | about 50,000 (limit 100,000) | 47,183 at synthesis, 58,259 with scan, tree, repair and spares |
 | North pins | 1,300, wide buses byte-interleaved | 1,300, 1,216 wide pins in order |
-| DRC (no class beyond a stock block's), LVS | clean | 0 judged markers, LVS pass |
+| DRC (no class beyond a stock block's), LVS | clean | 0 judged markers on 68 of 336 windows, LVS pass |
 | Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 20 of 20 |
 
-## Status
+## Status and open items
 
-The block is signed off. `make signoff` from a clean checkout of commit
-e239c14 rebuilt the layout to GDS and gave SIGNOFF PASS (29 checks passed,
-5 not applicable: frozen, antenna, rebuilt, levels, faults) on 21 December
-2026, with the same figures as `runs/signoff.csv`, and the project's own
-checks all passed on that layout. The RTL is frozen at commit aed42b8
-(`runs/README.rst`). The items below stay open or are known limits.
+The RTL was frozen at commit aed42b8 and changed once after the freeze, for
+a failing test (`runs/README.rst`, section 3). The items below stay open or
+are known limits.
 
 - The (72,64) and (136,128) check matrices and the burst-to-lane mapping
   are the project's own. The scheduler's specification and the LPDDR5X
   device datasheet, which must confirm them, are not available
   (`signoff/pending`, Interface Specification section 5.5).
-- The DRC deck ran on 68 of the die's 336 windows, and LVS and DRC take the
-  register files and PHY macros as black boxes at their LEF pins.
-- The PHY's internal clock stands 14.9 ps from the mean register arrival at
-  SS, against 15 ps allowed by the clock report; at FF it stands 54 ps off,
-  because the macro's 90 ps does not scale with the tree (the fast-corner
-  hold check passes).
+- The worst setup paths (the SEC-DED decisions of the merge and the drain)
+  lose about 60 ps, with derates, between their late launch and early
+  capture clocks below the tree's second level; no tree change reached it
+  (`runs/closure.rst`, section 3).
+- The DRC deck ran on 68 of the die's 336 windows (0 judged markers), and
+  LVS and DRC take the register files and PHY macros as black boxes at
+  their LEF pins.
+- The PHY's internal clock stands 45.1 ps from the mean register arrival at
+  FF, because the macro's 90 ps does not scale with the tree (reported; the
+  fast-corner hold check passes).
+- The block's Liberty models leave out the clock-tree credit that an output
+  path shares with its reference register, so they read outputs 8 to 21 ps
+  more pessimistic than flat timing (Integration Notes, section 9).
 - Known limits of the design, listed in the Design Plan section 11.3 and
   the Interface Specification: a poisoned word loses its poison at the
   drain; a merge fails as a whole when one lane of the old burst is
   uncorrectable; a write sent in the cycle before a failing merge's
   `chC_merge_valid` is not flagged; the (136,128) code corrects single
-  errors only and miscorrects most double errors in a lane. No test
-  covers an issue exactly three cycles after its write, where the register
-  file model returns unknown data.
+  errors only and miscorrects most double errors in a lane.
 
 ## Layout of the repository
 
@@ -80,9 +106,10 @@ checks all passed on that layout. The RTL is frozen at commit aed42b8
 | `model/` | Python reference model of both codes and one channel, with its tests; `model/protocol/` holds the Murphi models |
 | `views/` | PHY macro LEF and Liberty (generated by `views/gen_phy_views.py`), PHY behavioural model, SRAM models |
 | `constraints/` | SDC of the modes `func` and `shift` |
-| `flow/` | layout settings and hooks (floorplan, macros, pins, power grid, scan, clock tree, routing, views) |
-| `scripts/` | pin order, floorplan check, the project's own sign-off checks |
+| `flow/` | layout settings and hooks (floorplan, macros, pins, power grid, scan, clock tree, spares, routing, ECO, views) |
+| `scripts/` | pin order, floorplan and hand-off checks, cell classes, the project's own sign-off checks |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `release/` | the released block LEF and Liberty models |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names a tool: synthesis script, make include, equivalence driver, versions |
 
@@ -93,10 +120,11 @@ is a required tool: only its verdict SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | specification tables, reference model tests, bench, coverage and mutants, flow through placement with its checks, equivalence, early sign-off |
+| `make ci` (run by `.ci/run`) | specification tables, reference model tests, bench, coverage and mutants, four-state bench, flow through placement with its checks, equivalence, early sign-off |
 | `make model` | the protocol models, outside CI |
-| `make signoff` | rebuilds from a clean checkout to GDS, runs the full sign-off and the project's own checks |
-| `make handoff` | the hand-off views under `build/handoff/` |
+| `make signoff` | rebuilds from a clean checkout to GDS and the hand-off views, runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--release` for the release bars) |
+| `make handoff`, `make handoff-checks` | the hand-off views and manifest under `build/handoff/`, and their checks against the layout |
+| `make cell-classes`, `make path-clocks` | cells by class at each stage, and the clocks of the worst paths |
 
 `build/` is a link to a folder under `/var/cache`, made by hand on a
 development machine and by `.ci/run` in CI.

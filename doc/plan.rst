@@ -257,7 +257,9 @@ follow that. The flops are swapped after the floorplan, and the 16 chains
 are stitched after the first global placement, clock gate by clock gate, so
 that a shift path seldom runs between two branches of the tree, where the
 derates on both branches would need a hold buffer. Each gate's flops are
-taken in rows, and the gates in bands across the core. A chain's ends can
+taken in rows, and the gates in bands across the core. Before the tree is
+built, each gate's flops are put in order once more, copy by copy of the
+gate (section 6). A chain's ends can
 therefore stand anywhere in the core, and each scan port has a buffer
 beside its pin. Each chain ends on a reset flip-flop, so that ``scan_out``
 is known after reset. SRAMs and macros are not in the chains.
@@ -272,6 +274,22 @@ The tree is built from the west-edge clock pin to about 14,000 register
 sinks, 36 SRAM clock pins and 2 macro clock pins. Until the first tree gives
 its figure, the budgets of section 9 assume an insertion delay of about
 200 ps, whose 5% variation (10 ps) counts against the ports.
+
+Each clock gate of the RTL with more than 24 registers is copied before the
+tree is built, one copy for each cluster of at most 24 of its registers,
+placed at the cluster's centre (``GATE_CLONE_FANOUT``,
+``flow/gate_clones.tcl``). The copies take the gate's enable, test enable
+and clock. Without them a gate's registers, up to 548 over a whole unit,
+hang on a subtree of two or three levels of their own below the gate, and
+neighbouring registers behind different gates, such as one bit in two
+pipeline stages, share the tree only down to its first or second level.
+The derates on the rest of both branches then call for hold buffers on
+their short paths, and these sit on the data pins that the long decision
+paths share. With the copies, neighbours share the tree down to its leaves.
+Within each run of a gate's registers along a scan chain, the registers
+are put in order copy by copy, and the run's first and last register keep
+their places. The equivalence check of sign-off proves the copies as
+enables of the same registers.
 
 The PHY macro's Liberty view carries its internal clock insertion of 90 ps
 as clock-tree-path arcs. The tree therefore reaches the macro clock pins

@@ -102,6 +102,10 @@ export SRAM_CLOCK_ADVANCE            = 55
 export CLOCK_ESTIMATE_BIAS           = 20
 export MACRO_TAP_MARGIN              = 30
 
+# Clock gates with more registers than this are copied, one copy beside
+# each cluster of their registers (flow/gate_clones.tcl).
+export GATE_CLONE_FANOUT             = 24
+
 # ----------------------------------------------------------------------------
 #  Timing repair
 # ----------------------------------------------------------------------------

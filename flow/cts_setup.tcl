@@ -29,3 +29,6 @@ if {[llength $::macro_clock_pins] != 38} {
     utl::error FLW 981 "expected 38 macro clock pins, found [llength $::macro_clock_pins]"
 }
 utl::info FLW 982 "[llength $::macro_clock_pins] macro clock pins taken off the clock net"
+
+# Clock gates are copied beside their registers before the tree is built.
+source $::env(WDP_ROOT)/flow/gate_clones.tcl

@@ -161,7 +161,7 @@ checks-selftest: $(FLOW_RESULTS)/3_place.odb $(WDP_ROOT)/flow/checks.tcl
 #  Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
-FLOW_CTS_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,cts_setup.tcl cts_finish.tcl clock_taps.tcl layer_rc.tcl)
+FLOW_CTS_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,cts_setup.tcl gate_clones.tcl cts_finish.tcl clock_taps.tcl layer_rc.tcl)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_SCRIPTS) $(FLOW_FUNC_SDC)
 	$(FLOW_ORFS) do-cts

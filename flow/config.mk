@@ -114,6 +114,11 @@ export GATE_CLONE_FANOUT             = 24
 # in the first full pass.
 export HOLD_SLACK_MARGIN             = 10
 
+# Repair stops at this slack on placement estimates. At 0 the trial
+# layouts of the clock gate copies, all from one netlist, left the merge's
+# SEC-DED decision paths anywhere from +6 to +52 ps once routed.
+export SETUP_SLACK_MARGIN            = 30
+
 # The scan_en distribution runs at the slew limit on placement estimates,
 # and routed wires took ten clock-gate SE pins 5 ps over it.
 export SLEW_MARGIN                   = 10

@@ -18,9 +18,9 @@ edge. The die is 230.634 x 139.320 um and the core 228.474 x 137.160 um
 (Design Plan, section 10.2). The ports, the protocol the scheduler must keep
 and the registers are defined in the Interface Specification.
 
-Figures in these notes come from the layout of commit a8f4829 and its full
-sign-off run (run record Closure), which the release layout repeats, unless
-a section names another run.
+Figures in these notes come from the layout of commit 8f01b3d and its full
+sign-off run (run record Clock gate copies), which the release layout
+repeats, unless a section names another run.
 
 
 2 Edges and pins
@@ -136,10 +136,10 @@ corners, on the extracted layout and without derates.
 ================================================================  ===========  ===========
 Figure                                                            SS           FF
 ================================================================  ===========  ===========
-Mean register clock arrival (ps)                                  378.7        212.5
-Register arrivals, earliest to latest (ps)                        360.4-398.4  201.8-224.4
-Register file clock pins ahead of the mean (ps)                   52.3-60.1    27.5-36.1
-PHY internal clock (clock pin plus 90 ps) off the mean (ps)       0.7          45.1
+Mean register clock arrival (ps)                                  356.4        198.7
+Register arrivals, earliest to latest (ps)                        341.3-378.9  188.9-214.1
+Register file clock pins ahead of the mean (ps)                   50.2-60.4    27.5-37.0
+PHY internal clock (clock pin plus 90 ps) off the mean (ps)       0.6          40.6
 ================================================================  ===========  ===========
 
 The chip's tree must balance ``clk`` of both instances against the
@@ -180,7 +180,7 @@ with ``scan_en`` as the shift enable. The table below gives the chains.
 ================================  ============================================
 Item                              Value
 ================================  ============================================
-Chains                            16, of 902 to 905 flops
+Chains                            16, of 903 to 905 flops
 Scan flops                        14,460 (every register but the spares)
 Inversion                         each SDFH stage inverts; the chain report
                                   gives each chain's parity
@@ -191,9 +191,9 @@ Last flop of each chain           a flop with a synchronous reset, so that
                                   ``scan_out`` is known after reset
 ================================  ============================================
 
-``scan_en`` also opens every clock gate. The flops are chained clock gate by
-clock gate, so that a shift path seldom crosses from one branch of the tree
-to another. SRAMs, macros and spare flops are not in the chains. The chains
+``scan_en`` also opens every clock gate and every copy of one. The flops
+are chained clock gate by clock gate, and within a gate copy by copy, so
+that a shift path seldom crosses from one branch of the tree to another. SRAMs, macros and spare flops are not in the chains. The chains
 are stitched in the layout, and the scan-inserted netlist and the chain
 report of the own scan check describe them. Shift through every chain is
 simulated on the final netlist (``make own-checks``).
@@ -210,15 +210,15 @@ supply is 0.70 V.
 ==========================================================  =============
 Figure                                                      Value
 ==========================================================  =============
-Power at the workload, TT (mW)                              215.1
+Power at the workload, TT (mW)                              217.5
 Static drop on VDD (mV)                                     14.7 (2.10%)
-Static drop on VSS (mV)                                     18.5 (2.65%)
+Static drop on VSS (mV)                                     18.6 (2.65%)
 ==========================================================  =============
 
 The power comes from the workload run of the bench on the extracted layout
 at TT, with 12 mW for each PHY macro and the register files' Liberty power,
 which is pessimistic. The drops are static, with the supplies ideal at the
-51 M9 pin shapes of each rail. The block's own drop takes up to 18.5 mV of
+51 M9 pin shapes of each rail. The block's own drop takes up to 18.6 mV of
 the 21 mV (3%) of the specification, and the drop in the chip's grid above
 M9 adds to it, so the chip's budget must leave the block that share.
 
@@ -270,13 +270,16 @@ blocked while the M9 supply pins stay open. The Liberty check times each
 model at SS and FF under the hand-off constraints and compares the worst
 setup and hold slack of every north and west port with the flat extracted
 layout, within 2 ps, and holds the clock-tree paths to the earliest and
-latest clock sinks. On the release layout the largest difference was 1.1 ps
-at SS and 0.5 ps at FF, and the clock-tree paths ran from 308.6 to 395.0 ps
-at SS and from 170.7 to 255.9 ps at FF. The model leaves out the clock-tree credit that a port
-path shares with its reference register inside the block, so it reads the
-outputs 14 to 21 ps (SS) and 8 to 12 ps (FF) more pessimistic than flat
-timing does. The released LEF
-and Liberty models are also kept in the repository (``release/``).
+latest clock sinks. On the release layout the largest difference was 0.8 ps
+at SS and 0.4 ps at FF, and the clock-tree paths ran from 283.4 to 374.4 ps
+at SS and from 155.6 to 237.0 ps at FF. The model leaves out the clock-tree
+credit that a port path shares with its reference register inside the
+block, so it reads the outputs 12 to 53 ps (SS) and 7 to 28 ps (FF) more
+pessimistic than flat timing does. In release 1.0 the credit was 14 to
+21 ps and 8 to 12 ps, and the clock gate copies of release 1.1 changed the
+tree that the output registers share with the reference register. The
+released LEF and Liberty models are also kept in the repository
+(``release/``).
 
 
 10 Estimates and open items

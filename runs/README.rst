@@ -35,6 +35,10 @@ Layout                 Stage                 WNS (ps)  TNS (ps)  Hold (ps)  Over
 15:48, closure         global route          +29.3     0         +10.0      --              --         --
 15:48, closure         ECO on extraction     +38.8     0         +10.3      --              0 router   --
 15:48, closure         sign-off, full        +49.7     0         +10.3      --              0          9,647
+19:14, gate copies     placement             -92.4     -421.7    --         --              --         9,258
+19:14, gate copies     global route          +51.4     0         --         63 edges        --         --
+19:14, gate copies     ECO on extraction     +51.1     0         +10.1      --              0 router   --
+19:14, gate copies     sign-off, full        +56.5     0         +9.8       --              0          9,829
 =====================  ====================  ========  ========  =========  ==============  =========  ==========
 
 Overflow counts the global-route edges over their adjusted capacity, all of
@@ -43,7 +47,11 @@ rules that stock blocks do not break, on the 68 of 336 windows that the check
 ran. The partial sign-off ran only slack and electrical, on a copy of the
 11:58 layout built in the variant ``pass2`` with the same netlist. The
 closure layout was built from a clean checkout of commit a8f4829 and is
-recorded in ``closure.rst``; its sign-off run wrote ``runs/signoff.csv``.
+recorded in ``closure.rst``. The layout with clock gate copies was built
+from a clean checkout of commit 8f01b3d and is recorded in
+``clock_gates.rst``; its sign-off run wrote the present
+``runs/signoff.csv``. Its trial layouts, judged on the layout tool's timer
+and not signed off, are listed in that record.
 
 2 Records
 =========
@@ -51,7 +59,8 @@ recorded in ``closure.rst``; its sign-off run wrote ``runs/signoff.csv``.
 The first synthesis is recorded in ``first_synthesis.rst``, the layout runs
 of the first full pass in ``first_full_pass.rst``, the closure of the macro
 clocks, cell growth, spare cells and the three-cycle issue test in
-``closure.rst``, and the release in ``release.rst``.
+``closure.rst``, the clock gate copies and the setup margin in
+``clock_gates.rst``, and the releases in ``release.rst``.
 
 3 RTL freeze
 ============

@@ -144,7 +144,8 @@ The worst paths remain the SEC-DED decisions of the merge and the drain,
 with the same clock structure. A larger gain would need the common clock
 path of launch and capture to be longer, which the tree builder does not
 offer, or the decision logic to be split, which the frozen RTL does not
-allow. This stays open as a known margin.
+allow. This stays open as a known margin. The run record Clock gate
+copies takes it further.
 
 
 4 Cell growth
@@ -212,7 +213,8 @@ One class grew: hold buffers between registers, from 745 to 1,840. Most of
 them sit between flops behind different clock gates, and the register skew
 at SS rose from 29.6 to 38.0 ps with the new tree. No single cause was
 established, and the class stays as it is. The 1,840 cells take about
-0.6% of the standard-cell area.
+0.6% of the standard-cell area. The run record Clock gate copies later
+found the cause (the gates' own subtrees) and took the class to 578.
 
 The power and timing of each stage, from the flow's reports (layout tool's
 timer) and from sign-off, are below.

@@ -11,57 +11,66 @@ corrected and folded into the fabric code. The block has 47,183 cells at
 synthesis, 18 SRAMs and two PHY black boxes, one clock and a 32-bit register
 port.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is the one that
-`make signoff` built from a clean checkout of commit a8f4829, where the full
-sign-off gave SIGNOFF PASS (28 checks passed, the rest not applicable) and
+Release 1.1 is the commit tagged `v1.1`. Its layout is the one that
+`make signoff` built from a clean checkout of commit 8f01b3d, where the full
+sign-off gave SIGNOFF PASS (29 checks passed, the rest not applicable) and
 every one of the project's own checks passed; that run wrote
-`runs/signoff.csv`, and the figures below come from it. The release commit
-adds the released views, records and documents, and the release run of
+`runs/signoff.csv`, and the figures below come from it. The release run of
 `make signoff SIGNOFF_ARGS=--release` on a clean checkout of the tagged
-commit is recorded in `runs/release.rst`, added after the tag. The pictures show the release
-layout: the 18 register files, the two PHY macros on the south edge and the
-clock wires, and the placement density.
+commit is recorded in `runs/release.rst`, added after the tag. The pictures
+show the release layout: the 18 register files, the two PHY macros on the
+south edge and the clock wires, and the placement density.
 
 | Macros and clock wires | Placement density |
 |---|---|
 | ![Release layout, clock wires](runs/release.png) | ![Release layout, placement density](runs/release_density.png) |
 
-Closed in this release: the outline as a locked goal, macro clocks set on
-the extracted layout (PHY within 0.7 ps of the register mean at SS),
-scan chains by clock gate and `scan_en` held in the functional mode (about
-5,600 fewer repair and hold cells), port buffers at their pins, 56 spare
-groups, the queue's read-during-write forwarding with its test, and
-hand-off views checked against the layout with a manifest
-(`runs/closure.rst`).
+Release 1.1 changes the clock structure of release 1.0 (tag `v1.0`). Each
+clock gate with more than 24 registers is copied beside its registers
+before the tree is built, so that neighbouring registers behind different
+gates share the tree down to its leaves, and repair keeps a setup margin
+of 30 ps. No worst setup path passes a hold buffer any more (40 of the 50
+worst did), register-to-register hold buffers fell from 1,840 to 578,
+setup slack rose from +49.7 to +56.5 ps, and clock power rose by 2.3 mW
+(`runs/clock_gates.rst`). The RTL, ports, outline, power grid and block LEF
+are those of release 1.0; the Liberty views and the spare cells' places
+changed.
 
-Open: the check matrices await confirmation (below); the worst setup paths
-keep the clock structure described in `runs/closure.rst`, section 3; DRC ran
-on part of the die and takes the macros as black boxes.
+Closed in release 1.0: the outline as a locked goal, macro clocks set on
+the extracted layout, scan chains by clock gate and `scan_en` held in the
+functional mode, port buffers at their pins, 56 spare groups, the queue's
+read-during-write forwarding with its test, and hand-off views checked
+against the layout with a manifest (`runs/closure.rst`).
+
+Open: the check matrices await confirmation (below); the SEC-DED decision
+paths still part from their capture clock near the root of the tree
+(`runs/clock_gates.rst`, section 7); DRC ran on part of the die and takes
+the macros as black boxes.
 
 ## Targets and results
 
 The table holds each target of the specification against the measured
-figure, from the sign-off run of commit a8f4829 (`runs/signoff.csv`,
-`runs/closure.rst`) and the project's own checks on that layout.
+figure, from the sign-off run of commit 8f01b3d (`runs/signoff.csv`,
+`runs/clock_gates.rst`) and the project's own checks on that layout.
 Figures that rest on the typical-only register-file views (their timing,
 power and IR drop) are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Clock | 937 ps (1.067 GHz), scan shift 10 ns | met in `func` and `shift` |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | at least 0 | +49.7 ps (`func`) |
-| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +20.9 ps SS, +13.9 ps TT, +10.3 ps FF |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | at least 0 | +56.5 ps (`func`) |
+| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +27.3 ps SS, +16.3 ps TT, +9.8 ps FF |
 | Write issue to first DFI beat | at most 5 cycles | 5 |
 | Macro read data to scheduler port | at most 6 cycles | 5 |
 | Ingress per channel | 1 burst a cycle | 1.000 (unmasked stream; 0.883 with 12% masked writes) |
 | Drain per channel | 1 burst every 2 cycles | 0.500 |
-| Static IR drop per rail, with macro and SRAM currents | at most 3% (21 mV) | 2.65% on VSS (18.5 mV), 2.10% on VDD |
-| SLVT share | at most 25% of cells | 2.7% |
+| Static IR drop per rail, with macro and SRAM currents | at most 3% (21 mV) | 2.65% on VSS (18.6 mV), 2.10% on VDD |
+| SLVT share | at most 25% of cells | 2.5% |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | as specified |
 | Die area | at most 32,132 um2 | 32,132 um2 (230.634 x 139.320 um) |
-| Cells | about 50,000 (limit 100,000) | 47,183 at synthesis, 58,259 with scan, tree, repair and spares |
+| Cells | about 50,000 (limit 100,000) | 47,183 at synthesis, 59,342 with scan, tree, repair and spares |
 | North pins | 1,300, wide buses byte-interleaved | 1,300, 1,216 wide pins in order |
 | DRC (no class beyond a stock block's), LVS | clean | 0 judged markers on 68 of 336 windows, LVS pass |
 | Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 20 of 20 |
@@ -76,19 +85,22 @@ are known limits.
   are the project's own. The scheduler's specification and the LPDDR5X
   device datasheet, which must confirm them, are not available
   (`signoff/pending`, Interface Specification section 5.5).
-- The worst setup paths (the SEC-DED decisions of the merge and the drain)
-  lose about 60 ps, with derates, between their late launch and early
-  capture clocks below the tree's second level; no tree change reached it
-  (`runs/closure.rst`, section 3).
+- The worst setup paths (the SEC-DED decisions of the merge) take their
+  launch registers from the whole unit and part from the capture register
+  near the root of the tree, so the derates on the rest cost them about
+  57 ps; the clock gate copies do not reach that (`runs/clock_gates.rst`,
+  section 7).
+- Hold buffers on input ports (2,716) and on SRAM and PHY pins (203) grew
+  with release 1.1 without a single cause found.
 - The DRC deck ran on 68 of the die's 336 windows (0 judged markers), and
   LVS and DRC take the register files and PHY macros as black boxes at
   their LEF pins.
-- The PHY's internal clock stands 45.1 ps from the mean register arrival at
+- The PHY's internal clock stands 40.6 ps from the mean register arrival at
   FF, because the macro's 90 ps does not scale with the tree (reported; the
   fast-corner hold check passes).
 - The block's Liberty models leave out the clock-tree credit that an output
-  path shares with its reference register, so they read outputs 8 to 21 ps
-  more pessimistic than flat timing (Integration Notes, section 9).
+  path shares with its reference register, so they read outputs 12 to 53 ps
+  (SS) more pessimistic than flat timing (Integration Notes, section 9).
 - Known limits of the design, listed in the Design Plan section 11.3 and
   the Interface Specification: a poisoned word loses its poison at the
   drain; a merge fails as a whole when one lane of the old burst is

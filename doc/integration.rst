@@ -85,7 +85,10 @@ straight to the macro's analog pins.
 The west edge carries ``clk`` at its middle, ``rst_n``, the register port
 and the scan ports, 110 pins on M4 and M6. Their input and output delay is
 470 ps against the mean register clock arrival. Each ``scan_in`` enters a
-port buffer beside its pin.
+port buffer beside its pin. Each pair of scan pins stands level with its
+chain's first and last flop, so the scan pins follow the layout: release
+1.1 moved all 32 of them along the edge, and the LEF of each release gives
+their places. The other pins keep the places of the pin order.
 
 
 3 PHY macro views

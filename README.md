@@ -34,9 +34,10 @@ gates share the tree down to its leaves, and repair keeps a setup margin
 of 30 ps. No worst setup path passes a hold buffer any more (40 of the 50
 worst did), register-to-register hold buffers fell from 1,840 to 578,
 setup slack rose from +49.7 to +56.5 ps, and clock power rose by 2.3 mW
-(`runs/clock_gates.rst`). The RTL, ports, outline, power grid and block LEF
-are those of release 1.0; the Liberty views and the spare cells' places
-changed.
+(`runs/clock_gates.rst`). The RTL, ports, outline and power grid are those
+of release 1.0. In the block LEF the 32 scan pins moved along the west
+edge, since each stands level with an end of its chain, and every other pin
+stayed; the Liberty views and the spare cells' places changed.
 
 Closed in release 1.0: the outline as a locked goal, macro clocks set on
 the extracted layout, scan chains by clock gate and `scan_en` held in the

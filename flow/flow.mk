@@ -244,6 +244,7 @@ $(HANDOFF_DIR)/phy_dfi_dp%: $(WDP_ROOT)/views/phy_dfi_dp%
 # by class of each stage
 include $(WDP_ROOT)/flow/handoff_checks.mk
 include $(WDP_ROOT)/flow/cell_classes.mk
+include $(WDP_ROOT)/flow/eco.mk
 
 # Clock arrivals at both ends of the worst setup paths of the final layout
 PATHS_COUNT         ?= 12

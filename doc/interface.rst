@@ -489,12 +489,37 @@ events of one cycle then take effect in the order merge completion, issue,
 write, merge notice, so that the last of them sets the new state. The table
 below gives each event's legal states and effect.
 
-Note that an event in cycle m+5, the cycle before the pulse, is already
-checked against the merge's outcome. A write or merge notice for a slot whose
-merge fails, sent in that cycle, is therefore not flagged, although rule 4
-forbids it (the scheduler cannot know the outcome before the pulse). An issue
-in that cycle after a successful merge is not flagged either, and reads the
-merged burst, because the write-back is sampled before the issue's read.
+A merge is in flight from its notice until its ``chC_merge_valid`` pulse
+(cycle m+6). An event in cycle m+5, the cycle before the pulse, on the slot
+of the completing merge is therefore checked as if the slot were MERGING,
+although the completion of cycle m+4 has already set READY or FAILED. A
+write there is WRITE_BUSY, a merge notice MERGE_STATE and an issue
+ISSUE_STATE, whether the merge passes or fails. The event then takes effect
+as in any other cycle, so the state and the data are those that the
+completion and the event give together. The table below states them.
+
+==============  =============  ======================================================
+Event in m+5    Merge          State and data
+==============  =============  ======================================================
+write           passes         The write-back lands in m+5 and the written burst
+                               four cycles later, so the slot holds the written
+                               burst. The state is FULL or MASKED.
+write           fails          Nothing is written back. The slot holds the written
+                               burst and the state is FULL or MASKED.
+merge notice    either         The new merge runs as usual on the slot's content
+                               (the merged burst, or the stored burst after a
+                               failure). The state is MERGING.
+issue           passes         The read follows the write-back, so the merged
+                               burst is sent. The state is FREE.
+issue           fails          The stored burst is sent without its merge. The
+                               state is FREE.
+==============  =============  ======================================================
+
+Note that release 1.1 checks an event of cycle m+5 against the merge's
+outcome instead. There, a write or a merge notice for the slot of a failing
+merge is not flagged, and an issue of the slot of a passing merge is not
+flagged either. Its flags in every other case, and its states and data in
+every case, are those of this release.
 
 =================  ======================  ===============  ==================
 Event              Legal when              New state        Otherwise

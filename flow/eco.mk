@@ -29,3 +29,63 @@ $(ECO_SRC)/.applied: $(ECO_PATCHES) $(wildcard $(WDP_ROOT)/rtl/*.sv) $(WDP_ROOT)
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) \
 	    --out build/signoff/eco_bench
+
+# ----------------------------------------------------------------------------
+#  Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The ECO netlist is proved against this netlist at sign-off. Only the
+# sources differ from the base synthesis.
+ECO_SYNTH_DIR       := $(WDP_BUILD)/eco_synth
+ECO_SYNTH_NETLIST   := $(ECO_SYNTH_DIR)/wdp.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_SYNTH_NETLIST): $(ECO_SRC)/.applied $(FLOW_FUNC_SDC) $(FLOW_PHY_LIB_SS) $(WDP_ROOT)/tools/synth.tcl
+	mkdir -p $(ECO_SYNTH_DIR)
+	SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=wdp \
+	SYNTH_CELL_LIBS="$(FLOW_CELL_LIBS_SS)" SYNTH_MACRO_LIBS="$(FLOW_MACRO_LIBS_SS)" \
+	SYNTH_DONT_USE="$(FLOW_DONT_USE) SDFH*" SYNTH_BLACKBOXES=phy_dfi_dp \
+	SYNTH_SOURCES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" SYNTH_UNITS="$(SYNTH_UNITS_KEPT)" \
+	SYNTH_SDC=$(FLOW_FUNC_SDC) SYNTH_SDC_DIR=/opt/signoff \
+	$(SYNTH_RUN) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+
+# ----------------------------------------------------------------------------
+#  Layout
+# ----------------------------------------------------------------------------
+
+# The ECO starts from the final database of the base flow and is a flow
+# variant of its own. Its stage script writes the database that the stock
+# final report reads, and the GDS follows as in the base flow. The variant
+# eco_spares keeps the trial that built the change from spare cells only.
+ECO_VARIANT         ?= eco
+ECO_SCRIPT          := $(if $(filter eco_spares,$(ECO_VARIANT)),eco_spares,eco_cells)
+ECO_RESULTS         := $(WDP_BUILD)/results/asap7/wdp/$(ECO_VARIANT)
+ECO_REPORTS         := $(WDP_BUILD)/reports/asap7/wdp/$(ECO_VARIANT)
+ECO_LOGS            := $(WDP_BUILD)/logs/asap7/wdp/$(ECO_VARIANT)
+ECO_BASE_RESULTS    := $(WDP_BUILD)/results/asap7/wdp/base
+ECO_ORFS             = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(FLOW_ORFS))
+
+.PHONY: eco-layout
+eco-layout: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_0_start.odb: $(ECO_BASE_RESULTS)/6_final.def
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BASE_RESULTS)/6_final.odb $@
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_0_start.sdc
+	cp $(ECO_BASE_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+
+$(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_start.odb $(WDP_ROOT)/flow/$(ECO_SCRIPT).tcl
+	rm -f $@
+	$(ECO_ORFS) run RUN_SCRIPT=$(WDP_ROOT)/flow/$(ECO_SCRIPT).tcl RUN_LOG_NAME_STEM=6_0_$(ECO_SCRIPT) \
+	    > /dev/null
+	test -f $@ || { tail -20 $(ECO_LOGS)/6_0_$(ECO_SCRIPT).log; exit 1; }
+	cp $(ECO_RESULTS)/6_0_start.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	sed -n '/^Nets routed/p;/^Flag registers/,/^$$/p' $(ECO_REPORTS)/6_0_$(ECO_SCRIPT).rpt
+
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(ECO_ORFS) do-6_final.sdc do-6_report
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(ECO_ORFS) do-gds

@@ -246,7 +246,9 @@ own scan, reset and clock checks leave them out by name (``spare_*``).
 ``make handoff`` builds the views below from a checkout of the repository,
 and writes a manifest beside them with each view's size and checksum, the
 commit and the layout database they came from. ``make handoff-checks``
-holds the LEF and the Liberty models to the layout.
+holds the LEF and the Liberty models to the layout. The GDS gives
+2000-01-01 00:00:00 as the date of the library and of every cell, so that
+a rebuild of the same layout writes the same file.
 
 ================================  =========================================  ==========================
 View                              Content                                    Use

@@ -172,8 +172,41 @@ $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(WDP_ROOT)/flow/route_se
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(WDP_ROOT)/flow/eco.tcl $(WDP_ROOT)/flow/clock_taps.tcl
 	$(FLOW_ORFS) do-finish
 
-$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def
+# The merge writes the time it ran into the GDS, so its dates are set to a
+# fixed one, and a rebuild of the same layout gives the same checksum. A file
+# whose dates could not be set is removed, so that make merges it again.
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.def $(WDP_ROOT)/scripts/gds_dates.py
 	$(FLOW_ORFS) do-gds
+	python3 $(WDP_ROOT)/scripts/gds_dates.py $@ || { rm -f $@; exit 1; }
+
+# A GDS cut in half, a record of odd length and a BGNLIB of 4-byte data must
+# each fail for its own reason, and a second run must leave the file as it is.
+GDS_SELFTEST_DIR    := $(WDP_BUILD)/gds_dates_selftest
+
+.PHONY: gds-dates-selftest
+gds-dates-selftest: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(GDS_SELFTEST_DIR)
+	mkdir -p $(GDS_SELFTEST_DIR)
+	head -c $$(( $$(stat -c %s $<) / 2 )) $< > $(GDS_SELFTEST_DIR)/truncated.gds
+	cp $< $(GDS_SELFTEST_DIR)/odd_length.gds
+	printf '\x00\x1b' | dd of=$(GDS_SELFTEST_DIR)/odd_length.gds bs=1 seek=6 conv=notrunc status=none
+	cp $< $(GDS_SELFTEST_DIR)/wide_dates.gds
+	printf '\x03' | dd of=$(GDS_SELFTEST_DIR)/wide_dates.gds bs=1 seek=9 conv=notrunc status=none
+	for fault in "truncated:(runs past the end|without ENDLIB)" "odd_length:record 0x01 at byte 6 has length 27" \
+	             "wide_dates:record 0x01 at byte 6 has data type 3 and length 28"; do \
+	    name=$${fault%%:*}; expected=$${fault#*:}; log=$(GDS_SELFTEST_DIR)/$$name.log; \
+	    if python3 $(WDP_ROOT)/scripts/gds_dates.py $(GDS_SELFTEST_DIR)/$$name.gds > $$log 2>&1; then \
+	        echo "gds_dates passed the $$name GDS"; exit 1; fi; \
+	    grep -Eq "^gds_dates: FAIL .*$$expected" $$log || { \
+	        cat $$log; echo "gds_dates failed on the $$name GDS, but not with '$$expected'"; exit 1; }; \
+	    echo "gds_dates failed as expected on the $$name GDS:"; \
+	    cat $$log; \
+	done
+	cp $< $(GDS_SELFTEST_DIR)/again.gds
+	python3 $(WDP_ROOT)/scripts/gds_dates.py $(GDS_SELFTEST_DIR)/again.gds
+	cmp $< $(GDS_SELFTEST_DIR)/again.gds
+	echo "gds_dates left the dated GDS as it was"
+	rm -f $(GDS_SELFTEST_DIR)/*.gds
 
 # ----------------------------------------------------------------------------
 #  Hand-off views

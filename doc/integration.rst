@@ -245,7 +245,9 @@ own scan, reset and clock checks leave them out by name (``spare_*``).
 
 ``make handoff`` builds the views below from a checkout of the repository,
 and writes a manifest beside them with each view's size and checksum, the
-commit and the layout database they came from. ``make handoff-checks``
+commit and the layout database they came from. Each file is named by its
+path in the checkout (``build/handoff/wdp.gds``), so that the manifest of a
+build on another machine compares line by line. ``make handoff-checks``
 holds the LEF and the Liberty models to the layout. The GDS gives
 2000-01-01 00:00:00 as the date of the library and of every cell, so that
 a rebuild of the same layout writes the same file.

@@ -19,6 +19,20 @@ def digest(path):
     return sha.hexdigest()
 
 
+# A file behind a link of the checkout (the build folder) is named through
+# the link, since the folder the link points to differs between machines.
+def checkout_path(repo, path):
+    real = os.path.realpath(path)
+    roots = [(os.path.realpath(repo), "")]
+    for entry in os.scandir(repo):
+        if entry.is_symlink() and entry.is_dir():
+            roots.append((os.path.realpath(entry.path), entry.name))
+    for root, prefix in sorted(roots, key=lambda pair: len(pair[0]), reverse=True):
+        if real.startswith(root + os.sep):
+            return os.path.join(prefix, os.path.relpath(real, root))
+    sys.exit(f"handoff_manifest: {path} is outside the checkout {repo}")
+
+
 def git(repo, *words):
     result = subprocess.run(["git", "-C", repo, *words], capture_output=True, text=True)
     if result.returncode != 0:
@@ -43,12 +57,12 @@ def main():
     changed = [line for line in git(args.repo, "status", "--porcelain").splitlines() if line.strip()]
     state = f"dirty, {len(changed)} paths changed or untracked" if changed else "clean"
 
-    # Layout database and views
-    layouts = [(os.path.abspath(path), os.path.getsize(path), digest(path)) for path in args.layout]
-    views = [(os.path.basename(path), os.path.getsize(path), digest(path)) for path in args.views]
+    # Layout database and views, named as in the checkout
+    layouts = [(checkout_path(args.repo, path), os.path.getsize(path), digest(path)) for path in args.layout]
+    views = [(checkout_path(args.repo, path), os.path.getsize(path), digest(path)) for path in args.views]
     names = [name for name, _, _ in views]
     if len(set(names)) != len(names):
-        sys.exit("handoff_manifest: two views share a file name")
+        sys.exit("handoff_manifest: a view is listed twice")
 
     written = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ")
     width = max(len(name) for name in names + ["file"])

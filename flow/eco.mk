@@ -87,5 +87,23 @@ $(ECO_RESULTS)/6_1_fill.odb: $(ECO_RESULTS)/6_0_start.odb $(WDP_ROOT)/flow/$(ECO
 $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
 	$(ECO_ORFS) do-6_final.sdc do-6_report
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(WDP_ROOT)/scripts/gds_dates.py
 	$(ECO_ORFS) do-gds
+	python3 $(WDP_ROOT)/scripts/gds_dates.py $@ || { rm -f $@; exit 1; }
+
+# ----------------------------------------------------------------------------
+#  Own checks of the ECO layout
+# ----------------------------------------------------------------------------
+
+# The scan, reset, clock and figure checks run again on the ECO netlist and
+# the patched RTL, in folders of their own.
+ECO_OWN_DIR         := $(WDP_ROOT)/build/own/eco
+ECO_OWN_ARGS         = OWN_NETLIST=$(ECO_RESULTS)/6_final.v OWN_CTS_DB=$(ECO_RESULTS)/6_final.odb \
+                       OWN_CTS_SPEF=$(ECO_RESULTS)/6_final.spef OWN_FINAL_DEF=$(ECO_RESULTS)/6_final.def \
+                       OWN_RTL="$(filter-out %/phy_dfi_dp.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))" \
+                       SCAN_SHIFT_DIR=$(ECO_OWN_DIR)/scan_shift RESET_CHECK_DIR=$(ECO_OWN_DIR)/reset_check \
+                       CLOCK_REPORT_DIR=$(ECO_OWN_DIR)/clock_report FIGURES_DIR=$(ECO_OWN_DIR)/design_figures
+
+.PHONY: eco-own-checks
+eco-own-checks: eco-src $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -C $(WDP_ROOT) own-checks $(ECO_OWN_ARGS)

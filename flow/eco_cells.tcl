@@ -99,7 +99,7 @@ proc driver_location {net} {
 proc new_cell {master_name pins name toward} {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $::block $master $name]
-    set output [odb::dbNet_create $::block $name]
+    set output [odb::dbNet_create $::block ${name}_out]
     set nets {}
     foreach {pin net} $pins {
         [$inst findITerm $pin] connect $net

@@ -212,7 +212,10 @@ gds-dates-selftest: $(FLOW_RESULTS)/6_final.gds
 #  Hand-off views
 # ----------------------------------------------------------------------------
 
+# The views are those of the released layout, which from release 1.2 on is
+# the ECO layout (flow/eco.mk).
 HANDOFF_DIR         := $(WDP_ROOT)/build/handoff
+HANDOFF_RESULTS     := $(WDP_BUILD)/results/asap7/wdp/eco
 HANDOFF_MACRO_LIBS  := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 HANDOFF_LIBS_ss     := $(FLOW_CELL_LIBS_SS) $(HANDOFF_MACRO_LIBS) $(FLOW_PHY_LIB_SS)
 HANDOFF_LIBS_tt     := $(subst _SS_,_TT_,$(FLOW_CELL_LIBS_SS)) $(HANDOFF_MACRO_LIBS) $(WDP_ROOT)/views/phy_dfi_dp_tt.lib
@@ -221,47 +224,47 @@ HANDOFF_VIEWS       := $(addprefix $(HANDOFF_DIR)/,wdp.gds wdp.lef wdp_ss.lib wd
                          wdp.v wdp.spef wdp_func.sdc wdp_shift.sdc pin_order.txt spare_cells.txt \
                          phy_dfi_dp.lef phy_dfi_dp_ss.lib phy_dfi_dp_tt.lib phy_dfi_dp_ff.lib)
 
-HANDOFF_RUN          = VIEW_DB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+HANDOFF_RUN          = VIEW_DB=$(HANDOFF_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF_RESULTS)/6_final.spef \
                        LAYER_PARASITICS_FILE=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
                        $(LAYOUT_RUN) $(WDP_ROOT)/flow/views.tcl
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
 
-$(HANDOFF_DIR)/wdp.gds: $(FLOW_RESULTS)/6_final.gds
+$(HANDOFF_DIR)/wdp.gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/wdp.v: $(FLOW_RESULTS)/6_final.def
+$(HANDOFF_DIR)/wdp.v: $(HANDOFF_RESULTS)/6_final.def
 	mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.v $@
+	cp $(HANDOFF_RESULTS)/6_final.v $@
 
-$(HANDOFF_DIR)/wdp.spef: $(FLOW_RESULTS)/6_final.def
+$(HANDOFF_DIR)/wdp.spef: $(HANDOFF_RESULTS)/6_final.def
 	mkdir -p $(@D)
-	cp $(FLOW_RESULTS)/6_final.spef $@
+	cp $(HANDOFF_RESULTS)/6_final.spef $@
 
-$(HANDOFF_DIR)/wdp.lef: $(FLOW_RESULTS)/6_final.def $(WDP_ROOT)/flow/views.tcl
+$(HANDOFF_DIR)/wdp.lef: $(HANDOFF_RESULTS)/6_final.def $(WDP_ROOT)/flow/views.tcl
 	mkdir -p $(@D)
 	VIEW_KIND=lef VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_tt)" $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_lef.log 2>&1
 
 # Each corner is written in a session of its own, because a model written
 # with several corners loaded takes the slow clock-to-output at every one.
-$(HANDOFF_DIR)/wdp_%.lib: $(FLOW_RESULTS)/6_final.def $(FLOW_FUNC_SDC) $(WDP_ROOT)/flow/views.tcl
+$(HANDOFF_DIR)/wdp_%.lib: $(HANDOFF_RESULTS)/6_final.def $(FLOW_FUNC_SDC) $(WDP_ROOT)/flow/views.tcl
 	mkdir -p $(@D)
 	SCAN_EN=0 VIEW_KIND=liberty VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_$*)" VIEW_SDC=$(FLOW_FUNC_SDC) \
 	    $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_$*_lib.log 2>&1
 
-$(HANDOFF_DIR)/wdp_func.sdc: $(FLOW_RESULTS)/6_final.def $(FLOW_FUNC_SDC) $(WDP_ROOT)/flow/views.tcl
+$(HANDOFF_DIR)/wdp_func.sdc: $(HANDOFF_RESULTS)/6_final.def $(FLOW_FUNC_SDC) $(WDP_ROOT)/flow/views.tcl
 	mkdir -p $(@D)
 	SCAN_EN=0 VIEW_KIND=sdc VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_ss)" VIEW_SDC=$(FLOW_FUNC_SDC) \
 	    $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_func_sdc.log 2>&1
 
-$(HANDOFF_DIR)/wdp_shift.sdc: $(FLOW_RESULTS)/6_final.def $(WDP_ROOT)/constraints/wdp_shift.sdc $(WDP_ROOT)/flow/views.tcl
+$(HANDOFF_DIR)/wdp_shift.sdc: $(HANDOFF_RESULTS)/6_final.def $(WDP_ROOT)/constraints/wdp_shift.sdc $(WDP_ROOT)/flow/views.tcl
 	mkdir -p $(@D)
 	VIEW_KIND=sdc VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_ss)" VIEW_SDC=$(WDP_ROOT)/constraints/wdp_shift.sdc \
 	    $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_shift_sdc.log 2>&1
 
-$(HANDOFF_DIR)/spare_cells.txt: $(FLOW_RESULTS)/6_final.def $(WDP_ROOT)/flow/views.tcl
+$(HANDOFF_DIR)/spare_cells.txt: $(HANDOFF_RESULTS)/6_final.def $(WDP_ROOT)/flow/views.tcl
 	mkdir -p $(@D)
 	VIEW_KIND=spares VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_tt)" $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_spares.log 2>&1
 
@@ -357,11 +360,12 @@ OWN_CTS_SPEF        := $(FLOW_RESULTS)/6_final.spef
 -include $(wildcard $(WDP_ROOT)/flow/own_checks.mk)
 
 SIGNOFF_OUT         := build/signoff/wdp
+ECO_SIGNOFF_OUT     := build/signoff/wdp_eco
 SIGNOFF_ARGS        ?=
 
 # The PHY views are generated again, so that sign-off holds the committed
-# ones to the generator's output. The released block views are held to the
-# hand-off views of the same layout.
+# ones to the generator's output. The ECO configuration holds the released
+# block views to the hand-off views of the ECO layout.
 REBUILT_DIR         := $(WDP_ROOT)/build/rebuilt
 
 .PHONY: signoff rebuilt-views
@@ -370,9 +374,13 @@ rebuilt-views:
 	mkdir -p $(REBUILT_DIR)/views
 	python3 $(WDP_ROOT)/views/gen_phy_views.py --out $(REBUILT_DIR)/views
 
+# Release 1.1 is signed off as rebuilt, and then the ECO layout of release
+# 1.2 under its own configuration, each with the own checks.
 signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def $(SYNTH_NETLIST) \
-         handoff rebuilt-views
+         $(ECO_RESULTS)/6_final.gds $(ECO_SYNTH_NETLIST) eco-src handoff rebuilt-views
 	cd $(WDP_ROOT); status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -C $(WDP_ROOT) own-checks || status=1; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -C $(WDP_ROOT) own-checks $(ECO_OWN_ARGS) || status=1; \
 	exit $$status

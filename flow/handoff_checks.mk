@@ -27,7 +27,7 @@ HANDOFF_PORT_TOLERANCE    := 2
 
 handoff_manifest_run = rm -f $(HANDOFF_MANIFEST); \
     python3 $(WDP_ROOT)/scripts/handoff_manifest.py --repo $(WDP_ROOT) --output $(HANDOFF_MANIFEST) \
-    --layout $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def --views $(HANDOFF_VIEWS)
+    --layout $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_RESULTS)/6_final.def --views $(HANDOFF_VIEWS)
 
 # make handoff ends with the manifest of the views it made, written on every
 # call so that its header names the commit of that call.
@@ -43,7 +43,7 @@ handoff-manifest:
 
 # $(call handoff_lef_run,LEF,LOG)
 handoff_lef_run = python3 $(WDP_ROOT)/scripts/check_lef.py --lef $(1) --netlist $(HANDOFF_DIR)/wdp.v \
-    --pin-order $(HANDOFF_DIR)/pin_order.txt --def $(FLOW_RESULTS)/6_final.def > $(2) 2>&1
+    --pin-order $(HANDOFF_DIR)/pin_order.txt --def $(HANDOFF_RESULTS)/6_final.def > $(2) 2>&1
 
 check-lef:
 	mkdir -p $(HANDOFF_CHECK_DIR)
@@ -86,7 +86,7 @@ check-lef-selftest:
 handoff_liberty_run = LIBERTY_STEP=$(1) LIBERTY_CORNER=$(2) LIBERTY_LIBS="$(HANDOFF_LIBS_$(2))" \
     LIBERTY_MODEL=$(3) LIBERTY_WORK=$(4) LIBERTY_FLAT=$(5)/flat_$(2).txt \
     LIBERTY_SDC=$(HANDOFF_DIR)/wdp_func.sdc LIBERTY_NETLIST=$(HANDOFF_DIR)/wdp.v \
-    LIBERTY_DB=$(FLOW_RESULTS)/6_final.odb LIBERTY_SPEF=$(FLOW_RESULTS)/6_final.spef \
+    LIBERTY_DB=$(HANDOFF_RESULTS)/6_final.odb LIBERTY_SPEF=$(HANDOFF_RESULTS)/6_final.spef \
     LIBERTY_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
     LIBERTY_TOLERANCE=$(HANDOFF_PORT_TOLERANCE) \
     timeout $(HANDOFF_CHECK_TIMEOUT) $(LAYOUT_RUN) $(WDP_ROOT)/scripts/check_liberty.tcl > $(4)/$(1)_$(2).log 2>&1

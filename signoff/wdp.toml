@@ -92,17 +92,3 @@ built     = "build/rebuilt/views/phy_dfi_dp*.lib"
 [[rebuilt]]
 committed = "views/phy_dfi_dp.lef"
 built     = "build/rebuilt/views/phy_dfi_dp.lef"
-
-# The released block views (release/README.rst) against the hand-off views
-# that make handoff writes from the final layout.
-[[rebuilt]]
-committed = "release/wdp*.lib"
-built     = "build/handoff/wdp*.lib"
-
-[[rebuilt]]
-committed = "release/wdp.lef"
-built     = "build/handoff/wdp.lef"
-
-[[rebuilt]]
-committed = "release/spare_cells.txt"
-built     = "build/handoff/spare_cells.txt"

@@ -78,20 +78,11 @@ names  = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_w
 reason = "the only writable register, CTRL, holds reg_wdata[2:0] and [10:8]; counters and logs clear on any write, so the other data bits are read by nothing"
 
 # ------------------------------------------------------------
-#  Generated views
+#  Released views
 # ------------------------------------------------------------
 
-# views/gen_phy_views.py writes the PHY views again under build/rebuilt.
-[[rebuilt]]
-committed = "views/phy_dfi_dp*.lib"
-built     = "build/rebuilt/views/phy_dfi_dp*.lib"
-
-[[rebuilt]]
-committed = "views/phy_dfi_dp.lef"
-built     = "build/rebuilt/views/phy_dfi_dp.lef"
-
 # The released block views (release/README.rst) against the hand-off views
-# that make handoff writes from the final layout.
+# that make handoff writes from the ECO layout.
 [[rebuilt]]
 committed = "release/wdp*.lib"
 built     = "build/handoff/wdp*.lib"
@@ -103,3 +94,42 @@ built     = "build/handoff/wdp.lef"
 [[rebuilt]]
 committed = "release/spare_cells.txt"
 built     = "build/handoff/spare_cells.txt"
+
+# ------------------------------------------------------------
+#  ECO
+# ------------------------------------------------------------
+
+# The ECO adds the merge-pulse check as new cells to the routed release
+# 1.1 layout. Every start cell keeps its place and size, and the pins,
+# outline, clock tree and the grid's layers stay as they are. Fill gives up
+# the sites of the new cells and is placed again around them, so the base
+# layers are not kept. The signal layers M1 to M7 change where nets are
+# routed again.
+[frozen]
+start  = "build/flow/results/asap7/wdp/base/6_final.def"
+keep   = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M8", "M9", "V7", "V8"]
+reason = "an all-layer ECO, because the spare groups missed setup by up to 268 ps. The 68 new cells take sites of the fill and M1 to M7 are routed again, so of the layers only the grid's are held"
+
+# The change itself: 34 cells a channel, none of the start cells touched.
+# Its nets are the 68 outputs of the new cells and the 72 nets that gain a
+# load or lose a D pin; the router may take up to ten neighbours as well.
+[[goal]]
+figure = "cells_added"
+max    = 68
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 150

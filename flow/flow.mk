@@ -216,6 +216,7 @@ gds-dates-selftest: $(FLOW_RESULTS)/6_final.gds
 # the ECO layout (flow/eco.mk).
 HANDOFF_DIR         := $(WDP_ROOT)/build/handoff
 HANDOFF_RESULTS     := $(WDP_BUILD)/results/asap7/wdp/eco
+HANDOFF_LOGS        := $(WDP_BUILD)/logs/asap7/wdp/eco
 HANDOFF_MACRO_LIBS  := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
 HANDOFF_LIBS_ss     := $(FLOW_CELL_LIBS_SS) $(HANDOFF_MACRO_LIBS) $(FLOW_PHY_LIB_SS)
 HANDOFF_LIBS_tt     := $(subst _SS_,_TT_,$(FLOW_CELL_LIBS_SS)) $(HANDOFF_MACRO_LIBS) $(WDP_ROOT)/views/phy_dfi_dp_tt.lib
@@ -244,29 +245,29 @@ $(HANDOFF_DIR)/wdp.spef: $(HANDOFF_RESULTS)/6_final.def
 	cp $(HANDOFF_RESULTS)/6_final.spef $@
 
 $(HANDOFF_DIR)/wdp.lef: $(HANDOFF_RESULTS)/6_final.def $(WDP_ROOT)/flow/views.tcl
-	mkdir -p $(@D)
-	VIEW_KIND=lef VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_tt)" $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_lef.log 2>&1
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	VIEW_KIND=lef VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_tt)" $(HANDOFF_RUN) > $(HANDOFF_LOGS)/handoff_lef.log 2>&1
 
 # Each corner is written in a session of its own, because a model written
 # with several corners loaded takes the slow clock-to-output at every one.
 $(HANDOFF_DIR)/wdp_%.lib: $(HANDOFF_RESULTS)/6_final.def $(FLOW_FUNC_SDC) $(WDP_ROOT)/flow/views.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
 	SCAN_EN=0 VIEW_KIND=liberty VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_$*)" VIEW_SDC=$(FLOW_FUNC_SDC) \
-	    $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_$*_lib.log 2>&1
+	    $(HANDOFF_RUN) > $(HANDOFF_LOGS)/handoff_$*_lib.log 2>&1
 
 $(HANDOFF_DIR)/wdp_func.sdc: $(HANDOFF_RESULTS)/6_final.def $(FLOW_FUNC_SDC) $(WDP_ROOT)/flow/views.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
 	SCAN_EN=0 VIEW_KIND=sdc VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_ss)" VIEW_SDC=$(FLOW_FUNC_SDC) \
-	    $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_func_sdc.log 2>&1
+	    $(HANDOFF_RUN) > $(HANDOFF_LOGS)/handoff_func_sdc.log 2>&1
 
 $(HANDOFF_DIR)/wdp_shift.sdc: $(HANDOFF_RESULTS)/6_final.def $(WDP_ROOT)/constraints/wdp_shift.sdc $(WDP_ROOT)/flow/views.tcl
-	mkdir -p $(@D)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
 	VIEW_KIND=sdc VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_ss)" VIEW_SDC=$(WDP_ROOT)/constraints/wdp_shift.sdc \
-	    $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_shift_sdc.log 2>&1
+	    $(HANDOFF_RUN) > $(HANDOFF_LOGS)/handoff_shift_sdc.log 2>&1
 
 $(HANDOFF_DIR)/spare_cells.txt: $(HANDOFF_RESULTS)/6_final.def $(WDP_ROOT)/flow/views.tcl
-	mkdir -p $(@D)
-	VIEW_KIND=spares VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_tt)" $(HANDOFF_RUN) > $(FLOW_LOGS)/handoff_spares.log 2>&1
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	VIEW_KIND=spares VIEW_OUT=$@ VIEW_LIBS="$(HANDOFF_LIBS_tt)" $(HANDOFF_RUN) > $(HANDOFF_LOGS)/handoff_spares.log 2>&1
 
 $(HANDOFF_DIR)/pin_order.txt: $(FLOW_PIN_ORDER)
 	mkdir -p $(@D)

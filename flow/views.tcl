@@ -84,9 +84,8 @@ if {$kind eq "spares"} {
         }
         lassign [$inst getLocation] x y
         set state free
-        set output [$inst findITerm [expr {[string match tie* $kind] ? "L" : [string match flop* $kind] ? "QN" : "Y"}]]
-        if {$output ne "NULL" && [$output getNet] ne "NULL" && ![string match tie* $kind] \
-                && [llength [[$output getNet] getITerms]] > 1} {
+        set driver [$inst findITerm [expr {[string match flop* $kind] ? "QN" : "Y"}]]
+        if {$driver ne "NULL" && [$driver getNet] ne "NULL" && [llength [[$driver getNet] getITerms]] > 1} {
             set state used
         }
         lappend rows [format "%-24s %-8s %-22s %10.3f %10.3f  %-5s %s" $group $kind \

@@ -607,10 +607,11 @@ Specification states as rules.
   was accepted (the specification asks for 4 cycles, with margin).
 - An unmasked slot may be issued exactly 4 cycles after its write.
 - After a merge error, retries and rewrites are allowed without limit.
-- An event in cycle m+5, one cycle before ``chC_merge_valid``, is checked
-  against the merge's outcome, so the block does not flag a write sent then
-  for a slot whose merge fails. This is a gap in the block's checking, listed
-  in the Interface Specification.
+- An event in cycle m+5, one cycle before ``chC_merge_valid``, was checked
+  against the merge's outcome in release 1.1, so a write sent then for a
+  slot whose merge fails went unflagged. From release 1.2 the completing
+  merge's slot is checked as MERGING in that cycle (Interface Specification,
+  section 7.1), built as an ECO on the release 1.1 layout.
 
 Two weaknesses were found by reasoning and are kept as known limits. A
 poisoned word stops at the drain, because DRAM has no place for the poison,

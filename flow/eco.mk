@@ -107,3 +107,26 @@ ECO_OWN_ARGS         = OWN_NETLIST=$(ECO_RESULTS)/6_final.v OWN_CTS_DB=$(ECO_RES
 .PHONY: eco-own-checks
 eco-own-checks: eco-src $(ECO_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory -C $(WDP_ROOT) own-checks $(ECO_OWN_ARGS)
+
+# ----------------------------------------------------------------------------
+#  New paths
+# ----------------------------------------------------------------------------
+
+# Setup and hold at the six flag registers, one corner a session, on the
+# parasitics of the ECO sign-off run.
+ECO_PATHS_SPEF_DIR  ?= $(WDP_ROOT)/$(ECO_SIGNOFF_OUT)/parasitics
+ECO_PATHS_LIBS_SS   := $(FLOW_CELL_LIBS_SS) $(FLOW_MACRO_LIBS_SS)
+ECO_PATHS_LIBS_FF   := $(subst _SS_,_FF_,$(FLOW_CELL_LIBS_SS)) $(HANDOFF_MACRO_LIBS) $(WDP_ROOT)/views/phy_dfi_dp_ff.lib
+
+# $(call eco_paths_run,CORNER)
+eco_paths_run = PATHS_CORNER=$(1) PATHS_LIBS="$(ECO_PATHS_LIBS_$(1))" PATHS_DB=$(ECO_RESULTS)/6_final.odb \
+    PATHS_SPEF=$(ECO_PATHS_SPEF_DIR)/$(1).spef PATHS_SDC=$(FLOW_FUNC_SDC) \
+    PATHS_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
+    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/eco_paths.tcl > $(ECO_LOGS)/eco_paths_$(1).log 2>&1 || \
+    { tail -5 $(ECO_LOGS)/eco_paths_$(1).log; exit 1; }; \
+    sed -n '/^corner /,$$p' $(ECO_LOGS)/eco_paths_$(1).log
+
+.PHONY: eco-paths
+eco-paths: $(ECO_RESULTS)/6_final.def
+	$(call eco_paths_run,SS)
+	$(call eco_paths_run,FF)

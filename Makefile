@@ -18,7 +18,7 @@ include $(ROOT)/flow/flow.mk
 # ----------------------------------------------------------------------------
 
 # The order puts the quick checks first, so a broken source fails early.
-ci: docs-check model-test function bench-4state flow-ci early
+ci: docs-check model-test function bench-4state eco-bench flow-ci early
 	@echo "CI: all steps passed"
 
 test: ci

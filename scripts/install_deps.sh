@@ -7,7 +7,7 @@ cd "$(dirname "$0")/.."
 
 # Debian packages
 missing=""
-for package in python3-venv make; do
+for package in python3-venv make patch; do
     dpkg -s "$package" >/dev/null 2>&1 || missing="$missing $package"
 done
 if [ -n "$missing" ]; then

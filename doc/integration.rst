@@ -18,9 +18,31 @@ edge. The die is 230.634 x 139.320 um and the core 228.474 x 137.160 um
 (Design Plan, section 10.2). The ports, the protocol the scheduler must keep
 and the registers are defined in the Interface Specification.
 
+Release 1.2 is an ECO on the layout of release 1.1. It adds the check of
+the completing merge's slot in the cycle before its ``chC_merge_valid``
+pulse (Interface Specification, section 7.1) as 68 new cells beside the
+queue registers of the two channels, and routes 147 nets again. For the
+integrator the views change as listed below.
+
+=====================  ==========================================================
+View                   Release 1.2 against release 1.1
+=====================  ==========================================================
+``wdp.lef``            unchanged, byte for byte: pins, pin order, outline,
+                       blockages and supply pins
+``wdp.v``              68 new cells and their nets, no other cell changed
+``wdp_*.lib``          new models from the ECO layout
+``wdp.spef``           new extraction
+``wdp.gds``            new, with fixed dates (section 9)
+``wdp_*.sdc``          the same budgets, counted from another register near
+                       the mean clock arrival
+                       (``u_channel1.u_queue.slot_state_q[72][2]``)
+``spare_cells.txt``    each spare cell's state added, all 504 free
+=====================  ==========================================================
+
 Figures in these notes come from the layout of commit 8f01b3d and its full
-sign-off run (run record Clock gate copies), which the release layout
-repeats, unless a section names another run.
+sign-off run (run record Clock gate copies), which the release 1.1 layout
+repeats, unless a section names another run. The ECO changes none of them
+beyond what the run record ECO states (setup slack +54.2 ps for +56.5 ps).
 
 
 2 Edges and pins
@@ -235,9 +257,15 @@ multiplexer with one of the inverters), a buffer and a scan flop, 504 cells
 in all, with one tie cell that holds every input low. The outputs are open,
 the groups are in no scan chain and on no clock net, and the flops' clock
 pins are tied low. The hand-off file ``spare_cells.txt`` lists each cell
-with its group, master and location, for a later metal-only change. The
-equivalence proof drops the spares as cells without a function, and the
+with its group, master, location and state, for a later metal-only change.
+The equivalence proof drops the spares as cells without a function, and the
 own scan, reset and clock checks leave them out by name (``spare_*``).
+
+The ECO of release 1.2 used no spare cell. Its 68 gates needed 21 spare
+groups of a channel for the slot comparisons alone, and the groups more
+than 30 um from the queue registers could not reach them in time (run
+record ECO, section 4), so the gates were added as new cells. All 504
+spare cells remain free.
 
 
 9 Hand-off views
@@ -277,12 +305,13 @@ blocked while the M9 supply pins stay open. The Liberty check times each
 model at SS and FF under the hand-off constraints and compares the worst
 setup and hold slack of every north and west port with the flat extracted
 layout, within 2 ps, and holds the clock-tree paths to the earliest and
-latest clock sinks. On the release layout the largest difference was 0.8 ps
-at SS and 0.4 ps at FF, and the clock-tree paths ran from 283.4 to 374.4 ps
-at SS and from 155.6 to 237.0 ps at FF. The model leaves out the clock-tree
-credit that a port path shares with its reference register inside the
-block, so it reads the outputs 12 to 53 ps (SS) and 7 to 28 ps (FF) more
-pessimistic than flat timing does. In release 1.0 the credit was 14 to
+latest clock sinks. On the release 1.2 layout the largest difference was
+0.8 ps at SS and 0.4 ps at FF, and the clock-tree paths ran from 283.4 to
+374.4 ps at SS and from 155.6 to 237.0 ps at FF. The model leaves out the
+clock-tree credit that a port path shares with its reference register
+inside the block, so it reads the outputs 12.0 to 43.0 ps (SS) and 6.6 to
+23.5 ps (FF) more pessimistic than flat timing does (12 to 53 ps and 7 to
+28 ps as documented for release 1.1). In release 1.0 the credit was 14 to
 21 ps and 8 to 12 ps, and the clock gate copies of release 1.1 changed the
 tree that the output registers share with the reference register. The
 released LEF and Liberty models are also kept in the repository

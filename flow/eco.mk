@@ -130,3 +130,20 @@ eco_paths_run = PATHS_CORNER=$(1) PATHS_LIBS="$(ECO_PATHS_LIBS_$(1))" PATHS_DB=$
 eco-paths: $(ECO_RESULTS)/6_final.def
 	$(call eco_paths_run,SS)
 	$(call eco_paths_run,FF)
+
+# ----------------------------------------------------------------------------
+#  Picture
+# ----------------------------------------------------------------------------
+
+# The two areas of new cells, beside the queue registers of each channel
+ECO_PICTURE_AREAS   := {8 106 40 128} {150 106 182 128}
+
+.PHONY: eco-picture
+eco-picture: $(WDP_BUILD)/eco_0.png
+
+ECO_PICTURE_RUN      = QT_QPA_PLATFORM=offscreen $(shell command -v openroad) -gui -no_init -no_splash
+
+$(WDP_BUILD)/eco_0.png: $(ECO_RESULTS)/6_final.def $(WDP_ROOT)/flow/picture.tcl
+	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$< PICTURE_PNG=$(WDP_BUILD)/eco.png PICTURE_AREAS="$(ECO_PICTURE_AREAS)" \
+	    $(ECO_PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(ECO_LOGS)/6_picture.log 2>&1
+	test -f $@

@@ -16,6 +16,22 @@ if {[info exists ::env(PICTURE_PIXELS)]} {
 }
 set resolution [expr {$height / double($pixels)}]
 
+# An ECO gets a close picture of each area that it changed, with its new
+# cells (named eco_*) highlighted. Selection needs the GUI, so the picture
+# is drawn by openroad -gui with an offscreen display.
+if {[info exists ::env(PICTURE_AREAS)]} {
+    select -type Inst -name eco_* -highlight 0
+    set index 0
+    foreach area $::env(PICTURE_AREAS) {
+        save_image -area $area -resolution 0.064 \
+            -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+            -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+            ${stem}_$index.png
+        incr index
+    }
+    exit
+}
+
 # A routed layout gets two small pictures: macros and the clock wires, and
 # the placement density
 if {[info exists ::env(PICTURE_PIXELS)]} {

@@ -551,7 +551,9 @@ ISSUE_STATE        The slot is read and sent as stored, and the state becomes FR
                    content. An issue exactly 3 cycles after its write reads the slot
                    in the cycle the write lands and sends the burst being written
                    (section 8). An issue of a MASKED or MERGING slot sends the
-                   stored burst without its merge.
+                   stored burst without its merge, except an issue in m+4 of a
+                   passing merge, whose read meets the write-back and sends the
+                   merged burst (section 8).
 ISSUE_SPACING      The issue is sent. Its first DFI cycle replaces the second DFI
                    cycle of the issue before it, whose second half is lost.
 MERGE_STATE        The merge runs as usual and its completion sets READY or FAILED.

@@ -11,6 +11,27 @@ corrected and folded into the fabric code. The block has 47,183 cells at
 synthesis, 18 SRAMs and two PHY black boxes, one clock and a 32-bit register
 port.
 
+## Release 1.2
+
+Release 1.2 adds a protocol check as an ECO on the signed-off layout of
+release 1.1. A merge is now in flight until its `chC_merge_valid` pulse, so
+a write, a merge notice or an issue of the completing merge's slot in the
+cycle before the pulse is flagged (WRITE_BUSY, MERGE_STATE, ISSUE_STATE),
+counted and logged; release 1.1 checked those events against the merge's
+outcome, which the scheduler cannot know yet (Interface Specification,
+section 7.1). The RTL, bench and model of release 1.1 stay in `rtl/`,
+`tb/` and `model/`, and the change stands as patches in `eco/`, which make
+applies to a copy. `make signoff` rebuilds release 1.1, applies the ECO to
+its routed database (`flow/eco_cells.tcl`) and signs off both layouts, each
+under its own configuration (`signoff/wdp.toml`, `signoff/wdp_eco.toml`).
+
+The spare groups could not build the change in time (three trials missed
+setup by 268 to 506 ps), so the ECO adds 68 cells in free sites beside the
+queue registers, keeps every other cell in place, and routes 147 nets
+again. The LEF and pins are unchanged; the netlist, SPEF, GDS and Liberty
+views are new, and setup slack went from +56.5 to +54.2 ps. The ECO, its
+trials and its checks are recorded in `runs/eco.rst`.
+
 ## Release 1.1
 
 Release 1.1 is the commit tagged `v1.1`. Its layout is the one that

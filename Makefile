@@ -18,7 +18,7 @@ include $(ROOT)/flow/flow.mk
 # ----------------------------------------------------------------------------
 
 # The order puts the quick checks first, so a broken source fails early.
-ci: docs-check model-test function bench-4state eco-bench flow-ci early
+ci: docs-check model-test function bench-4state eco-model-test eco-bench eco-bench-4state flow-ci early
 	@echo "CI: all steps passed"
 
 test: ci
@@ -69,22 +69,23 @@ coverage:
 # The sign-off bench runs in two states, so the same runs are repeated in the
 # simulator, where an unknown value shows. A run passes on exit 0 with a
 # BENCH PASS line and no BENCH FAIL line.
-BENCH4_DIR     := build/bench4
-BENCH4_TESTS   := workload merge_stress errors codes reset full protocol regs
+BENCH4_DIR     ?= build/bench4
+BENCH4_FILES   ?= tb/bench.f
+BENCH4_TESTS   ?= workload merge_stress errors codes reset full protocol regs
 BENCH4_TIMEOUT := 120
 
 .PHONY: bench-4state
 
 bench-4state:
 	mkdir -p $(BENCH4_DIR)
-	simulator="$(firstword $(call SIM_RUN,wdp_tb,tb/bench.f))"; \
+	simulator="$(firstword $(call SIM_RUN,wdp_tb,$(BENCH4_FILES)))"; \
 	[ -n "$$simulator" ] && [ -x "$$simulator" ] || { \
 	    echo "bench-4state: FAIL no simulator command"; exit 1; }
 	status=0; failed=""; \
 	for test in $(BENCH4_TESTS); do \
 	    log=$(BENCH4_DIR)/$$test.log; \
 	    code=0; \
-	    timeout $(BENCH4_TIMEOUT) $(call SIM_RUN,wdp_tb,tb/bench.f) +test=$$test > $$log 2>&1 || code=$$?; \
+	    timeout $(BENCH4_TIMEOUT) $(call SIM_RUN,wdp_tb,$(BENCH4_FILES)) +test=$$test > $$log 2>&1 || code=$$?; \
 	    if [ $$code -eq 0 ] && grep -q "^BENCH PASS" $$log && ! grep -q "^BENCH FAIL" $$log; then \
 	        echo "bench-4state: $$test PASS"; \
 	    else \

@@ -9,26 +9,48 @@ ECO_SRC             := $(WDP_ROOT)/build/eco/src
 ECO_PATCHES         := $(sort $(wildcard $(WDP_ROOT)/eco/*.patch))
 ECO_CONFIG          := signoff/wdp_eco.toml
 
-.PHONY: eco-src eco-bench eco-model-test
+ECO_STAMP           := $(WDP_ROOT)/build/eco/applied.sha256
+ECO_INPUTS           = $(ECO_PATCHES) $(sort $(wildcard $(WDP_ROOT)/rtl/*.sv)) $(WDP_ROOT)/tb/wdp_tb.sv \
+                       $(sort $(wildcard $(WDP_ROOT)/model/*.py $(WDP_ROOT)/model/tests/*.py))
 
-eco-src: $(ECO_SRC)/.applied
+.PHONY: eco-src eco-bench eco-model-test eco-bench-4state eco-force
 
-$(ECO_SRC)/.applied: $(ECO_PATCHES) $(wildcard $(WDP_ROOT)/rtl/*.sv) $(WDP_ROOT)/tb/wdp_tb.sv \
-                     $(wildcard $(WDP_ROOT)/model/*.py $(WDP_ROOT)/model/tests/*.py)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r $(WDP_ROOT)/rtl $(WDP_ROOT)/tb $(WDP_ROOT)/model $(ECO_SRC)/
-	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
+eco-src: $(ECO_STAMP)
+
+# The copy is made again when the checksums of its inputs or the list of
+# patches change, and the stamp then gets a new date, so that synthesis of
+# the copy follows content, not dates.
+$(ECO_STAMP): eco-force
+	mkdir -p $(dir $@)
+	cd $(WDP_ROOT) && sha256sum $(patsubst $(WDP_ROOT)/%,%,$(ECO_INPUTS)) > $@.new
+	if cmp -s $@.new $@ && [ -d $(ECO_SRC) ]; then rm $@.new; exit 0; fi; \
+	rm -rf $(ECO_SRC); \
+	mkdir -p $(ECO_SRC); \
+	cp -r $(WDP_ROOT)/rtl $(WDP_ROOT)/tb $(WDP_ROOT)/model $(ECO_SRC)/; \
+	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +; \
 	for patch in $(ECO_PATCHES); do \
 	    echo "applying $$(basename $$patch)"; \
-	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; \
-	done
-	touch $@
+	    patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || { rm -f $@.new; exit 1; }; \
+	done; \
+	mv $@.new $@
 
 # The bench of the ECO's configuration, as CI runs it
 eco-bench: eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) \
 	    --out build/signoff/eco_bench
+
+# The reference model's tests on the patched copy
+eco-model-test: eco-src
+	cd $(ECO_SRC) && $(PYTHON) -B -m pytest -q -p no:cacheprovider model/tests
+
+# Every run of the patched bench in four states, as make bench-4state runs
+# the bench of release 1.1
+ECO_BENCH_FILES     := $(WDP_ROOT)/build/eco/bench.f
+
+eco-bench-4state: eco-src
+	sed -e 's#^rtl/#build/eco/src/rtl/#' -e 's#^tb/#build/eco/src/tb/#' $(WDP_ROOT)/tb/bench.f > $(ECO_BENCH_FILES)
+	$(MAKE) --no-print-directory -C $(WDP_ROOT) bench-4state BENCH4_FILES=build/eco/bench.f \
+	    BENCH4_DIR=build/eco/bench4 BENCH4_TESTS="$(BENCH4_TESTS) merge_pulse"
 
 # ----------------------------------------------------------------------------
 #  Synthesis of the patched RTL
@@ -42,7 +64,7 @@ ECO_SYNTH_NETLIST   := $(ECO_SYNTH_DIR)/wdp.v
 .PHONY: eco-synth
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_SYNTH_NETLIST): $(ECO_SRC)/.applied $(FLOW_FUNC_SDC) $(FLOW_PHY_LIB_SS) $(WDP_ROOT)/tools/synth.tcl
+$(ECO_SYNTH_NETLIST): $(ECO_STAMP) $(FLOW_FUNC_SDC) $(FLOW_PHY_LIB_SS) $(WDP_ROOT)/tools/synth.tcl
 	mkdir -p $(ECO_SYNTH_DIR)
 	SYNTH_OUT=$(ECO_SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=wdp \
 	SYNTH_CELL_LIBS="$(FLOW_CELL_LIBS_SS)" SYNTH_MACRO_LIBS="$(FLOW_MACRO_LIBS_SS)" \

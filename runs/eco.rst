@@ -37,7 +37,62 @@ Patch                  Change
 2 Tests before and after the patch
 ==================================
 
-PENDING
+The run ``merge_pulse`` sends, on both channels, a write, a merge notice and
+an issue of the merging slot in m+4, m+5 and m+6, for a passing and for a
+failing merge (36 cases), and one more case of an issue in m+4 followed by
+a write in m+5. Each case checks the flags through the counters and the
+first-error log, and the burst that is sent, and then uses the slot again.
+The bench's own slot-state model changed with it: the completion is placed
+in m+4, an event of m+5 on the completing slot is judged as MERGING, and a
+queue read is judged in the cycle it reads the register files, so that an
+issue in m+4 of a passing merge expects the merged burst. The old model,
+run on the patched RTL, gave 34 mismatches in the new run, all of them in
+the state and data after events of m+4 and m+5, which no earlier run sent.
+
+On the unpatched RTL (``make eco-bench ECO_PATCHES="eco/tb.patch
+eco/model.patch"``, with absolute paths), the run fails exactly on the
+three cases of m+5 that release 1.1 does not flag, on both channels, and on
+the m+4 issue and m+5 write case:
+
+.. code-block:: text
+
+    MISMATCH cycle 266: register 18 (ch0 PROTO) reads 00000001, expected 00000002
+    MISMATCH cycle 1503: register 18 (ch0 PROTO) reads 00000000, expected 00000001
+    MISMATCH cycle 1520: register 1a (ch0 FIRST_ERR) reads 00000000, expected 800a0046
+    CASE ch0 issue in m+5 of a passing merge on slot 70 FAILED (2 mismatches)
+    MISMATCH cycle 3443: register 18 (ch0 PROTO) reads 00000000, expected 00000001
+    CASE ch0 write in m+5 of a failing merge on slot 64 FAILED (1 mismatches)
+    MISMATCH cycle 3930: register 18 (ch0 PROTO) reads 00000000, expected 00000001
+    CASE ch0 merge notice in m+5 of a failing merge on slot 67 FAILED (1 mismatches)
+    BENCH FAIL (10 mismatches)
+
+With every patch, ``make eco-bench`` passes (12 of 12 bench items, all nine
+runs ``BENCH PASS``), ``make eco-bench-4state`` passes all nine runs in four
+states, and ``make eco-model-test`` passes 94 tests. The new run takes
+about 0.15 s of the bench's 40 s.
+
+The model patch adds 19 tests. Without the model change, 7 of them fail
+(the six cases of m+4 and the issue-then-write case). The six single
+events of m+5 pass there, because the release 1.1 model already judged a
+lone m+5 event on the merging slot as MERGING, against the release 1.1
+specification and RTL. A model with only the completion moved to m+4 (the
+release 1.1 rule) fails the three m+5 cases that release 1.2 adds and the
+issue-then-write case.
+
+Writing the run settled the points below.
+
+* An issue in m+4 of a passing merge sends the merged burst, because its
+  read meets the write-back (Interface Specification, section 8). The
+  ISSUE_STATE row of section 7.1 said the stored burst and was corrected.
+* The burst after a write in m+4 (WRITE_BUSY) is not specified, so it is
+  not compared.
+* After a failing merge the read's RD_UE, the merge's MRG_UE and the
+  violation reach the registers less than 8 cycles apart, so their order is
+  free and the first-error log may hold any of them. The bench accepts any
+  of the three there, which is weak, and checks the log exactly after a
+  passing merge.
+* A merge notice in m+5 while the tracker is full is not specified, and the
+  run keeps entries free.
 
 3 Gate-level change
 ===================

@@ -2359,6 +2359,45 @@ module wdp_tb;
     check_first_error(1, CODE_DRN_UE, 12);
     clear_channel_log(1);
     part_end();
+
+    failed_merge_part();
+  endtask
+
+  // A merge that finds its old burst uncorrectable writes nothing back, so an issue of the
+  // FAILED slot sends the burst as written. The model's expectation is checked first.
+  task automatic failed_merge_part();
+    burst_t    burst;
+    dfi_pair_t sent;
+    bit        merge_error;
+    int        count;
+    int        at;
+    part_begin("DR-3 failed merge writes nothing back, its slot issued as written");
+    for (int c = 0; c < CHANNELS; c++) begin
+      burst = random_burst(1'b1);
+      count = writes_accepted[c];
+      write_slot(c, 90, burst);
+      wait_write(c, count, at);
+      merge_slot_now(c, 90, random256(), lane_double_error('0, c, 2), merge_error);
+      if (merge_error !== 1'b1) fail($sformatf("ch%0d merge of an uncorrectable old burst reported no error", c));
+      if (slot_state[c][90] != SLOT_FAILED) fail($sformatf("ch%0d slot 90 not failed after a merge error", c));
+      clear_channel_log(c);
+
+      count = issues_accepted[c];
+      issue_slot_at(c, 90);
+      while (issues_accepted[c] == count && cycle < watchdog_limit) wait_cycles(1);
+      wait_cycles(2);
+      at   = last_issue[c];
+      sent = burst_to_dfi(burst.data);
+      if (!expect_tx[c].exists(at + 6) || !expect_tx[c].exists(at + 7) || !expect_tx_check[c][at + 6] ||
+          {expect_tx[c][at + 6], expect_tx[c][at + 7]} !== {sent.first, sent.second}) begin
+        fail($sformatf("ch%0d testbench does not expect slot 90 as written", c));
+      end
+      wait_idle();
+      check_counters(c);
+      check_first_error(c, CODE_ISSUE_STATE, 90);
+      clear_channel_log(c);
+    end
+    part_end();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2508,6 +2547,35 @@ module wdp_tb;
       check_first_error(c, 0, 0);
     end
     part_end();
+
+    reset_violation_part();
+  endtask
+
+  // A merge notice with MERGE_STATE taken in cycle a+2, the last before the logic enters
+  // reset, is lost with the counters and logs. The reset pin is driven here, so that the
+  // notice can be seen taken before the reset wipes the queues.
+  task automatic reset_violation_part();
+    int start;
+    part_begin("DR-6 MERGE_STATE notice in the last cycle before reset leaves no count or log");
+    start = cycle + 4;
+    for (int c = 0; c < CHANNELS; c++) notice(c, 1'b1, 110, random256(), '0, 20, start + 2);
+    while (cycle < start) wait_cycles(1);
+    @(negedge clk);
+    reset_start   = cycle;
+    reset_release = cycle + 7;
+    rst_n = 1'b0;
+    while (cycle < start + 3) wait_cycles(1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (rdcmd_queue[c].size() != 0) fail($sformatf("ch%0d merge notice not taken in cycle %0d", c, start + 2));
+    end
+    repeat (2) @(negedge clk);
+    rst_n = 1'b1;
+    while (cycle < reset_release) wait_cycles(1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_counters(c);
+      check_first_error(c, 0, 0);
+    end
+    part_end();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2557,6 +2625,8 @@ module wdp_tb;
       tracker_flags(c, 1'b0);
     end
     part_end();
+
+    tracker_slot_part();
   endtask
 
   // All entries land while issues in every cycle hold off the grants, and the last landing
@@ -2584,6 +2654,24 @@ module wdp_tb;
     wait_idle();
     check_counters(c);
     clear_channel_log(c);
+  endtask
+
+  // The fills before give entry i slot i. Entry i takes slot 71 + i here, of the other
+  // parity and in the upper half of the queue.
+  localparam int TRACKER_SLOT_OFFSET = 71;
+
+  task automatic tracker_slot_part();
+    int storm;
+    part_begin("every tracker entry keeps its own slot, odd and even");
+    watchdog_limit = cycle + 2000;
+    for (int c = 0; c < CHANNELS; c++) begin
+      fill_tracker(c, TRACKER_SLOT_OFFSET, 1'b0, storm);
+      for (int s = 0; s < merge_entries; s++) issue_slot_at(c, TRACKER_SLOT_OFFSET + s);
+      wait_idle();
+      check_counters(c);
+      clear_channel_log(c);
+    end
+    part_end($sformatf("(slots %0d to %0d)", TRACKER_SLOT_OFFSET, TRACKER_SLOT_OFFSET + merge_entries - 1));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2957,7 +3045,75 @@ module wdp_tb;
     check_counters(0);
     check_counters(1);
     part_end();
+
+    saturation_part();
   endtask
+
+  // One more than 65,535 in each flooded counter, with a margin
+  localparam int FLOOD_EVENTS = 65540;
+
+  task automatic saturation_part();
+    part_begin("ingress, drain, violation and stray counters saturate on both channels");
+    flood_counters(0, 2);
+    flood_counters(1, 3);
+    part_end();
+  endtask
+
+  // One channel writes uncorrectable bursts and issues slots that hold a single error, the
+  // other the reverse. The writes go to one slot and the issues come in every cycle, so
+  // violations add up as well. The first write goes alone, so that the log takes it.
+  task automatic flood_counters(int uncorrectable_channel, int slot);
+    burst_t burst [CHANNELS];
+    bit     uncorrectable;
+    register_write(ADDR_CTRL, 32'h0000_0606);
+    for (int c = 0; c < CHANNELS; c++) begin
+      uncorrectable = c == uncorrectable_channel;
+      for (int s = 0; s < STORM_SLOTS; s++) write_slot(c, STORM_FIRST_SLOT + s, error_burst(!uncorrectable));
+    end
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) clear_channel_log(c);
+
+    watchdog_limit = cycle + FLOOD_EVENTS + 3000;
+    for (int c = 0; c < CHANNELS; c++) begin
+      burst[c] = error_burst(c == uncorrectable_channel);
+      write_slot(c, slot, burst[c]);
+    end
+    wait_cycles(EVENT_SETTLE);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 1; i < FLOOD_EVENTS; i++) write_slot(c, slot, burst[c]);
+      storm_index[c] = 0;
+      issue_storm[c] = 1'b1;
+      stray_flood(c, FLOOD_EVENTS / 2);
+    end
+    while ((write_queue[0].size() > 0 || write_queue[1].size() > 0 || storm_index[0] < FLOOD_EVENTS ||
+            storm_index[1] < FLOOD_EVENTS) && cycle < watchdog_limit) begin
+      wait_cycles(1);
+    end
+    for (int c = 0; c < CHANNELS; c++) issue_storm[c] = 1'b0;
+    wait_idle();
+    register_write(ADDR_CTRL, CTRL_RESET);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      uncorrectable = c == uncorrectable_channel;
+      check_counters(c);
+      expect_register(counter_address(c, uncorrectable ? ING_UE : ING_CE), 32'h0000_FFFF,
+                      $sformatf("ch%0d %s saturated", c, uncorrectable ? "ING_UE" : "ING_CE"));
+      expect_register(counter_address(c, uncorrectable ? DRN_CE : DRN_UE), 32'h0000_FFFF,
+                      $sformatf("ch%0d %s saturated", c, uncorrectable ? "DRN_CE" : "DRN_UE"));
+      expect_register(counter_address(c, PROTO), 32'h0000_FFFF, $sformatf("ch%0d PROTO saturated", c));
+      expect_register(counter_address(c, STRAY), 32'h0000_FFFF, $sformatf("ch%0d STRAY saturated", c));
+      check_first_error(c, uncorrectable ? CODE_ING_UE : CODE_ING_CE, slot);
+      clear_channel_log(c);
+    end
+  endtask
+
+  // A single error, or two in one word
+  function automatic burst_t error_burst(bit uncorrectable);
+    burst_t burst;
+    burst = flip_codeword_bit(random_burst(1'b0), 64 + 9);
+    if (uncorrectable) burst = flip_codeword_bit(burst, 64 + 41);
+    return burst;
+  endfunction
 
   // --------------------------------------------------------------------------
   // codes
@@ -3042,6 +3198,109 @@ module wdp_tb;
     sweep_codeword(1'b1);
     register_write(ADDR_CTRL, CTRL_RESET);
     part_end();
+
+    syndrome_parts();
+  endtask
+
+  // The single-error sweeps reach only the 72 syndromes that locate a bit. Check bits XOR a
+  // value give that value as the syndrome whatever the data, so every decoder sees all 256.
+  localparam int SYNDROMES = 256;
+
+  // Each merged burst leaves one word clean, in turn, and masks out a byte of it. 344 bursts
+  // then give each word all 256 syndromes with every byte taken by the merge.
+  localparam int MERGE_SYNDROME_BURSTS = 344;
+
+  task automatic syndrome_parts();
+    watchdog_limit = cycle + 8000;
+
+    part_begin("read return, every syndrome in each lane");
+    sweep_link_syndromes();
+    part_end();
+
+    part_begin("ingress, every syndrome in each word, drain correction off");
+    register_write(ADDR_CTRL, 32'h0000_0505);
+    sweep_syndromes(1'b0);
+    part_end();
+
+    part_begin("drain, every syndrome in each word, ingress correction off");
+    register_write(ADDR_CTRL, 32'h0000_0606);
+    sweep_syndromes(1'b0);
+    part_end();
+
+    part_begin("merge, every syndrome in each new word");
+    sweep_syndromes(1'b1);
+    register_write(ADDR_CTRL, CTRL_RESET);
+    part_end();
+  endtask
+
+  // Read i carries syndrome i on lane 0 and i + 128 on lane 1, in its DMI check bits
+  task automatic sweep_link_syndromes();
+    dfi_pair_t  flips;
+    logic [7:0] syndrome;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < SYNDROMES; i++) begin
+        flips = '0;
+        for (int lane = 0; lane < 2; lane++) begin
+          syndrome = 8'(i + 128*lane);
+          for (int k = 0; k < 8; k++) flips.first[128 + 2*k + lane] = syndrome[k];
+        end
+        notice(c, 1'b0, i % SLOTS, random256(), flips, 20);
+      end
+    end
+    wait_idle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_counters(c);
+      clear_channel_log(c);
+    end
+  endtask
+
+  // Word w takes its syndromes in order from 64w
+  task automatic sweep_syndromes(bit merge);
+    burst_t batch [$];
+    burst_t burst;
+    int     used [4];
+    int     bursts;
+    int     clean;
+    bursts = merge ? MERGE_SYNDROME_BURSTS : SYNDROMES;
+    used   = '{default: 0};
+    for (int i = 0; i < bursts; i++) begin
+      burst = random_burst(1'b0);
+      clean = merge ? i % 4 : -1;
+      for (int w = 0; w < 4; w++) begin
+        if (w != clean) begin
+          burst.ecc[8*w +: 8] = burst.ecc[8*w +: 8] ^ 8'(used[w] + 64*w);
+          used[w]++;
+        end
+      end
+      if (merge) burst.mask[8*clean + (i / 4) % 8] = 1'b0;
+      batch.push_back(burst);
+      if (batch.size() == SLOTS || i == bursts - 1) begin
+        syndrome_batch(batch, merge);
+        batch.delete();
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      check_counters(c);
+      clear_channel_log(c);
+    end
+  endtask
+
+  // Same bursts on both channels, one slot each, merged when asked, then issued
+  task automatic syndrome_batch(burst_t bursts [$], bit merge);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < bursts.size(); s++) write_slot(c, s, bursts[s]);
+    end
+    wait_idle();
+    if (merge) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int s = 0; s < bursts.size(); s++) notice(c, 1'b1, s, random256(), '0, 20);
+      end
+      wait_idle();
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int s = 0; s < bursts.size(); s++) issue_slot_at(c, s);
+    end
+    wait_idle();
   endtask
 
   // Every counted event once or more on a channel, ING_CE first, on slot 1

@@ -158,7 +158,7 @@ diff -ru a/tb/wdp_tb.sv b/tb/wdp_tb.sv
        "regs":         run_regs();
        "codes":        run_codes();
        "random":       run_random();
-@@ -2682,7 +2731,7 @@
+@@ -2770,7 +2819,7 @@
        start = cycle + 3;
        write_slot(c, 43, burst, start);
        issue_slot_at(c, 43, start + 3);
@@ -167,7 +167,7 @@ diff -ru a/tb/wdp_tb.sv b/tb/wdp_tb.sv
        sent = burst_to_dfi(burst.data);
        if (!expect_tx[c].exists(start + 9) || !expect_tx[c].exists(start + 10) ||
            !expect_tx_check[c][start + 9] ||
-@@ -2835,6 +2884,284 @@
+@@ -2923,6 +2972,284 @@
    endtask
  
    // --------------------------------------------------------------------------
@@ -452,3 +452,4 @@ diff -ru a/tb/wdp_tb.sv b/tb/wdp_tb.sv
    // regs
    // --------------------------------------------------------------------------
  
+Only in b/tb: wdp_tb.sv.orig

@@ -60,7 +60,9 @@ The first synthesis is recorded in ``first_synthesis.rst``, the layout runs
 of the first full pass in ``first_full_pass.rst``, the closure of the macro
 clocks, cell growth, spare cells and the three-cycle issue test in
 ``closure.rst``, the clock gate copies and the setup margin in
-``clock_gates.rst``, and the releases in ``release.rst``.
+``clock_gates.rst``, and the releases in ``release.rst``. The survivors of
+the mutant draw with seed 1221 and the bench parts that catch them are
+recorded in ``mutants.rst``.
 
 3 RTL freeze
 ============

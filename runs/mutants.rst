@@ -10,7 +10,7 @@ control logic, and the bench must catch 26 and 14 of them. The default draw
 (``make function``) caught all 50 on commit f1fdff1. A second draw,
 ``signoff run signoff/wdp.toml --only lock,design,bench,coverage,mutants
 --seed 1221 -j 4``, caught 27 of 30 and 18 of 20 with the bench of commit
-f1fdff1, so its bars passed with five survivors. Commit 9e00212 adds bench
+f1fdff1, so its bars passed with five survivors. Commit 1524144 adds bench
 parts for them and changes nothing in ``rtl/``. Both draws were run on both
 commits with 4 threads, on 21 December 2026 before and on 22 December 2026
 after.
@@ -23,9 +23,9 @@ redrew 12 that change only idle RAM pins, unused reads or scan mode.
 Draw           Commit    All (30)     Control (20)     Survivors
 =============  ========  ===========  ===============  ====================
 default        f1fdff1   30           20               none
-default        9e00212   30           20               none
+default        1524144   30           20               none
 seed 1221      f1fdff1   27           18               19, 22, 29, 94, 109
-seed 1221      9e00212   29           20               22
+seed 1221      1524144   29           20               22
 =============  ========  ===========  ===============  ====================
 
 The mutant items of the seed-1221 report read as below, before and after,
@@ -105,7 +105,7 @@ applies a shorter one, and mutant 22 stays a survivor.
 3 Checks seen to fail
 =====================
 
-The seed-1221 draw of commit 9e00212 gave these first lines in the runs
+The seed-1221 draw of commit 1524144 gave these first lines in the runs
 that caught the four mutants:
 
 .. code-block:: text
@@ -132,7 +132,7 @@ checks that repeat them. The last row gives in parentheses how many starts
 were run.
 
 ==============================================  ===================  ====================
-Item                                            f1fdff1              9e00212
+Item                                            f1fdff1              1524144
 ==============================================  ===================  ====================
 codes run                                       4,953 cycles         9,742 cycles
 errors run                                      3,144 cycles         3,514 cycles

@@ -100,8 +100,9 @@ power and IR drop) are estimates.
 ## Status and open items
 
 The RTL was frozen at commit aed42b8 and changed once after the freeze, for
-a failing test (`runs/README.rst`, section 3). The items below stay open or
-are known limits.
+a failing test (`runs/README.rst`, section 3). Release 1.2 changes it again
+as an ECO patch in `eco/`, with `rtl/` kept at release 1.1. The items below
+stay open or are known limits.
 
 - The (72,64) and (136,128) check matrices and the burst-to-lane mapping
   are the project's own. The scheduler's specification and the LPDDR5X
@@ -121,14 +122,23 @@ are known limits.
   FF, because the macro's 90 ps does not scale with the tree (reported; the
   fast-corner hold check passes).
 - The block's Liberty models leave out the clock-tree credit that an output
-  path shares with its reference register, so they read outputs 12 to 53 ps
+  path shares with its reference register, so they read outputs 12 to 43 ps
   (SS) more pessimistic than flat timing (Integration Notes, section 9).
+- Mutant 22 of the draw with seed 1221 (the queue's reset of
+  `event_merge_state` lost) survives. It shows only after a reset pulse of
+  one cycle, and the specification asks for four (`runs/mutants.rst`).
+  The bench never saturates the RD_CE, RD_UE, MRG_UE and MRG_POISON
+  counters.
+- The ECO's first-error log check after a failing merge accepts any of the
+  three events that meet there, whose order the specification leaves free
+  (`runs/eco.rst`, section 2).
 - Known limits of the design, listed in the Design Plan section 11.3 and
   the Interface Specification: a poisoned word loses its poison at the
   drain; a merge fails as a whole when one lane of the old burst is
-  uncorrectable; a write sent in the cycle before a failing merge's
-  `chC_merge_valid` is not flagged; the (136,128) code corrects single
-  errors only and miscorrects most double errors in a lane.
+  uncorrectable; the (136,128) code corrects single errors only and
+  miscorrects most double errors in a lane. Release 1.1 does not flag a
+  write sent in the cycle before a failing merge's `chC_merge_valid`;
+  release 1.2 does.
 
 ## Layout of the repository
 

@@ -5,8 +5,9 @@ Runs
 1 Layout runs
 =============
 
-Each layout run is listed below with the stages it reached, all on
-21 December 2026 in the flow variant ``base``. The flow rows come from the
+Each layout run is listed below with the stages it reached, on 21 December
+2026 in the flow variant ``base`` and, for the ECO of release 1.2, on 21 and
+22 December 2026 in the variants ``eco`` and ``eco_spares``. The flow rows come from the
 layout tool's own reports with the flow SDC, which left ``scan_en`` free
 until commit a8f4829 and holds it at 0 from then on.
 The sign-off rows come from ``signoff run`` on the extracted layout, in the
@@ -39,8 +40,20 @@ Layout                 Stage                 WNS (ps)  TNS (ps)  Hold (ps)  Over
 19:14, gate copies     global route          +51.4     0         --         63 edges        --         --
 19:14, gate copies     ECO on extraction     +51.1     0         +10.1      --              0 router   --
 19:14, gate copies     sign-off, full        +56.5     0         +9.8       --              0          9,829
+ECO spares 1           ECO on extraction     -505.9    --        +75.4      --              --         --
+ECO spares 2           ECO on extraction     -485.3    --        +75.0      --              --         --
+23:08, ECO spares 3    ECO on extraction     -267.7    --        +73.7      --              --         --
+23:09, ECO new cells   ECO on extraction     +40.8     0         +60.7      --              0 router   --
+23:21, ECO new cells   sign-off, full        +54.2     0         +9.8       --              0          9,838
 =====================  ====================  ========  ========  =========  ==============  =========  ==========
 
+The ECO rows on extraction give the worst setup and hold slack at the six
+flag registers that the ECO changes, from the ECO stage's own extraction at
+SS and FF; the spare trials 1 and 2 were built from earlier forms of
+``flow/eco_spares.tcl`` between 23:05 and 23:08, and their exact times
+were not kept. The
+ECO's sign-off row comes from the run of a scratch checkout of commit
+a33c981 on the release 1.1 layout; the recorded run is listed in section 5.
 Overflow counts the global-route edges over their adjusted capacity, all of
 which still had free tracks. The sign-off DRC figure counts the markers of
 rules that stock blocks do not break, on the 68 of 336 windows that the check
@@ -49,8 +62,7 @@ ran. The partial sign-off ran only slack and electrical, on a copy of the
 closure layout was built from a clean checkout of commit a8f4829 and is
 recorded in ``closure.rst``. The layout with clock gate copies was built
 from a clean checkout of commit 8f01b3d and is recorded in
-``clock_gates.rst``; its sign-off run wrote the present
-``runs/signoff.csv``. Its trial layouts, judged on the layout tool's timer
+``clock_gates.rst``. Its trial layouts, judged on the layout tool's timer
 and not signed off, are listed in that record.
 
 2 Records
@@ -88,6 +100,9 @@ Commit      Reason                                                Change
                                                                   same cycle returns the written burst, held in a
                                                                   clock-gated 320-bit register, instead of the
                                                                   register files' undefined read-during-write data
+f1fdff1     the gap in the checks of m+5 that the Design Plan     ``eco/rtl.patch`` (``rtl/`` unchanged):
+            and the Interface Specification listed, closed for    ``wdp_queue`` checks the completing merge's slot as
+            release 1.2                                           MERGING in the cycle before its pulse (``runs/eco.rst``)
 ==========  ====================================================  =====================================================
 
 With the change, every bench run passes in two and four states, and line

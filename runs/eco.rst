@@ -242,6 +242,15 @@ Channel         Region of the new cells     Flag registers
                 124 um                      y 119 to 123 um
 ==============  ==========================  =========================
 
+The pictures show the two areas, with the new cells highlighted (channel
+0 on the left, channel 1 on the right; ``make eco-picture``).
+
+.. image:: eco_ch0.png
+   :width: 45%
+
+.. image:: eco_ch1.png
+   :width: 45%
+
 5.2 Frozen check
 ----------------
 

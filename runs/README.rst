@@ -113,10 +113,14 @@ mutants and 20 of 20 control mutants caught (``make function``, run
 4 Recorded figures
 ==================
 
-``runs/signoff.csv`` is written by the sign-off command (``signoff run
-signoff/wdp.toml --record``) and holds the main figures of the full run of
-21 December 2026 on the closure layout (commit a8f4829, built at 15:48).
-Its record check holds later runs within 2% of them.
+``runs/signoff.csv`` is written by the sign-off command with
+``--record`` and holds the main figures of each configuration under its
+name. The rows of ``wdp`` come from the layout of release 1.1 (commit
+8f01b3d, run record Clock gate copies) and those of ``wdp-eco`` from the
+ECO layout of release 1.2, written by ``make signoff
+SIGNOFF_ARGS=--record`` on a fresh clone of commit f8c3e9c on 22 December
+2026 (run record ECO, section 6), which left the rows of ``wdp``
+unchanged. The record check holds later runs within 2% of them.
 
 5 Sign-off from a clean checkout
 ================================

@@ -302,7 +302,53 @@ merge's decision path of release 1.1 (+56.5 ps, unchanged).
 6 Sign-off
 ==========
 
-PENDING
+``make signoff SIGNOFF_ARGS=--record`` was run in a fresh clone of commit
+f8c3e9c with an empty build folder, beside the lock folder, on 22 December
+2026. It rebuilt release 1.1 from synthesis to GDS (final DEF SHA-256
+6e3d575a..., as in release 1.1), applied the ECO, wrote the hand-off views
+of the ECO layout, and ran both configurations with the project's own
+checks on each layout. The whole target took 1 hour 29 minutes on 8
+threads. Both configurations gave SIGNOFF PASS, the own checks passed on
+both layouts, and the run wrote the rows of ``wdp-eco`` into
+``runs/signoff.csv`` (those of ``wdp`` came out unchanged). An earlier run
+of the ECO configuration in a scratch checkout, before the release views
+were updated, had failed only the rebuilt check (the views of release 1.1)
+and the record check (no rows yet). The closing lines of both reports:
+
+.. code-block:: text
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=47183 ... cell_area_um2=9829.2 wire_length_um=5.8023e+05 power_mw=217.45 period_ns=0.937 setup_slack_ns=0.056488 hold_slack_ns=0.009843 ...
+    SIGNOFF PASS wdp: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=47354 ... cell_area_um2=9838.4 wire_length_um=5.8131e+05 power_mw=217.48 period_ns=0.937 setup_slack_ns=0.054189 hold_slack_ns=0.009843 ...
+    SIGNOFF PASS wdp-eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The table compares the two layouts of that run.
+
+==============================  ==============  ==============
+Figure                          Release 1.1     Release 1.2
+==============================  ==============  ==============
+Setup slack, SS                 +56.5 ps        +54.2 ps
+Hold slack, SS / TT / FF        +27.3 / +16.3   +27.3 / +16.3
+                                / +9.8 ps       / +9.8 ps
+Placed cells                    59,342          59,410
+Cell area                       9,829.2 um2     9,838.4 um2
+Wire length                     580,230 um      581,312 um
+Power                           217.45 mW       217.48 mW
+IR drop                         2.652%          2.652%
+Frozen check                    --              9 of 9 items
+Equivalence with the            6 of 6 items    6 of 6 items,
+synthesized RTL                                 patched RTL
+==============================  ==============  ==============
+
+The ECO layout also passed every other check of its configuration: the
+bench with ``merge_pulse`` (12 of 12), coverage, mutants, simulation of
+the final netlist (18 of 18), routing, LVS, DRC on 68 windows, IR drop,
+the clocks, and the rebuilt check of the released views (5 of 5). Its
+final DEF equals, byte for byte, that of the scratch checkout's ECO
+(SHA-256 0f9a5bce...), so the stage repeats exactly at 8 threads.
 
 7 Not checked
 =============

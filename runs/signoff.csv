@@ -16,3 +16,20 @@ wdp,setup_slack_ns,0.056488
 wdp,synth_cells,47183
 wdp,timed_endpoints,64058
 wdp,wire_length_um,580230
+wdp-eco,bench_drain_bursts_per_cycle,0.5
+wdp-eco,bench_ingress_bursts_per_cycle,1
+wdp-eco,bench_mixed_ingress_bursts_per_cycle,0.883
+wdp-eco,bench_read_latency_cycles,5
+wdp-eco,bench_write_latency_cycles,5
+wdp-eco,cell_area_um2,9838.42
+wdp-eco,core_area_um2,31337.5
+wdp-eco,die_area_um2,32131.9
+wdp-eco,excepted_endpoints,0
+wdp-eco,exceptions,2
+wdp-eco,hold_slack_ns,0.009843
+wdp-eco,period_ns,0.937
+wdp-eco,power_mw,217.477
+wdp-eco,setup_slack_ns,0.054189
+wdp-eco,synth_cells,47354
+wdp-eco,timed_endpoints,64058
+wdp-eco,wire_length_um,581312

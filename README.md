@@ -74,15 +74,15 @@ the macros as black boxes.
 ## Targets and results
 
 The table holds each target of the specification against the measured
-figure, from the sign-off run of commit 8f01b3d (`runs/signoff.csv`,
-`runs/clock_gates.rst`) and the project's own checks on that layout.
-Figures that rest on the typical-only register-file views (their timing,
-power and IR drop) are estimates.
+figure of the release 1.2 layout, from the sign-off run of commit f8c3e9c
+with `--record` (`runs/signoff.csv`, `runs/eco.rst`, section 6) and the
+project's own checks on that layout. Figures that rest on the typical-only
+register-file views (their timing, power and IR drop) are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Clock | 937 ps (1.067 GHz), scan shift 10 ns | met in `func` and `shift` |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | at least 0 | +56.5 ps (`func`) |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | at least 0 | +54.2 ps (`func`; +56.5 ps in release 1.1) |
 | Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +27.3 ps SS, +16.3 ps TT, +9.8 ps FF |
 | Write issue to first DFI beat | at most 5 cycles | 5 |
 | Macro read data to scheduler port | at most 6 cycles | 5 |
@@ -92,10 +92,10 @@ power and IR drop) are estimates.
 | SLVT share | at most 25% of cells | 2.5% |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | as specified |
 | Die area | at most 32,132 um2 | 32,132 um2 (230.634 x 139.320 um) |
-| Cells | about 50,000 (limit 100,000) | 47,183 at synthesis, 59,342 with scan, tree, repair and spares |
+| Cells | about 50,000 (limit 100,000) | 47,183 at synthesis, 59,410 with scan, tree, repair, spares and the ECO's 68 |
 | North pins | 1,300, wide buses byte-interleaved | 1,300, 1,216 wide pins in order |
 | DRC (no class beyond a stock block's), LVS | clean | 0 judged markers on 68 of 336 windows, LVS pass |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 20 of 20 |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 and 20 of 20 (draw with seed 1221: 29 of 30 and 20 of 20, `runs/mutants.rst`) |
 
 ## Status and open items
 

@@ -30,7 +30,10 @@ setup by 268 to 506 ps), so the ECO adds 68 cells in free sites beside the
 queue registers, keeps every other cell in place, and routes 147 nets
 again. The LEF and pins are unchanged; the netlist, SPEF, GDS and Liberty
 views are new, and setup slack went from +56.5 to +54.2 ps. The ECO, its
-trials and its checks are recorded in `runs/eco.rst`.
+trials and its checks are recorded in `runs/eco.rst`. Release 1.2 is the
+commit tagged `v1.2`; its release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of that commit, is recorded in
+`runs/release.rst` (section 1), added after the tag.
 
 ## Release 1.1
 

@@ -120,8 +120,11 @@ export HOLD_DELAY_CELLS              = */HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4
 # layouts of the clock gate copies, all from one netlist, left the merge's
 # SEC-DED decision paths anywhere from +6 to +52 ps once routed. At 30 the
 # routed layouts kept 46 to 56 ps, more than the 20 ps that sign-off is to
-# keep, so repair now stops at 15 ps and adds fewer cells.
-export SETUP_SLACK_MARGIN            = 15
+# keep, so repair stopped at 15 ps. With the smallest gates free, the
+# finished layout kept +37.1 ps at 15 ps on the layout tool's timer, so
+# repair now stops at 10 ps; at 5 ps the finished layout missed setup by
+# 7.1 ps (run record Release 1.3, power and area recovery, section 3).
+export SETUP_SLACK_MARGIN            = 10
 
 # The scan_en distribution runs at the slew limit on placement estimates,
 # and routed wires took ten clock-gate SE pins 5 ps over it.

@@ -194,6 +194,108 @@ global_route -end_incremental
 # ----------------------------------------------------------------------------
 
 detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
+
+# Violations that the router leaves at a cell's pins are cleared by giving the
+# cells under each marker a free site on either side: the legaliser moves them
+# or their neighbours, the nets of every cell that moved lose their wires, and
+# global and detailed routing run again. Rounds stop when the report is empty
+# or a round moves nothing; what is left stays in the report.
+proc drc_markers {report} {
+    set markers {}
+    if {![file exists $report]} {
+        return $markers
+    }
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+            lappend markers [list $x0 $y0 $x1 $y1]
+        }
+    }
+    close $stream
+    return $markers
+}
+
+proc cells_under {block marker reach} {
+    set dbu [$block getDbUnitsPerMicron]
+    lassign $marker x0 y0 x1 y1
+    set x0 [expr {round(($x0 - $reach) * $dbu)}]
+    set y0 [expr {round(($y0 - $reach) * $dbu)}]
+    set x1 [expr {round(($x1 + $reach) * $dbu)}]
+    set y1 [expr {round(($y1 + $reach) * $dbu)}]
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [$inst isBlock] || [$inst isEndCap]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+            continue
+        }
+        lappend found $inst
+    }
+    return $found
+}
+
+proc clear_drc_markers {report rounds} {
+    set block [ord::get_db_block]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set markers [drc_markers $report]
+        if {[llength $markers] == 0} {
+            return 0
+        }
+        set padded {}
+        foreach marker $markers {
+            foreach inst [cells_under $block $marker 0.1] {
+                lappend padded $inst
+            }
+        }
+        set padded [lsort -unique $padded]
+        if {[llength $padded] == 0} {
+            break
+        }
+        set before [dict create]
+        foreach inst [$block getInsts] {
+            dict set before [$inst getName] [$inst getLocation]
+        }
+        global_route -start_incremental
+        set names {}
+        foreach inst $padded {
+            lappend names [$inst getName]
+        }
+        set_placement_padding -instances [get_cells $names] -left 1 -right 1
+        detailed_placement
+        set_placement_padding -instances [get_cells $names] -left 0 -right 0
+        set nets {}
+        set moved 0
+        foreach inst [$block getInsts] {
+            if {[dict get $before [$inst getName]] eq [$inst getLocation]} {
+                continue
+            }
+            incr moved
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    lappend nets $net
+                }
+            }
+        }
+        foreach net [lsort -unique $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        global_route -end_incremental
+        utl::info FLW 995 "round $round: [llength $markers] markers, [llength $padded] cells padded, $moved cells moved, [llength [lsort -unique $nets]] nets routed again"
+        if {$moved == 0} {
+            break
+        }
+        file copy -force $report [file rootname $report]_round$round.rpt
+        detailed_route -output_drc $report -verbose 0
+    }
+    return [llength [drc_markers $report]]
+}
+
+clear_drc_markers $::env(REPORTS_DIR)/6_eco_drc.rpt 3
 filler_placement $::env(ECO_FILL_CELLS)
 check_placement
 global_connect

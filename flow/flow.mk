@@ -45,8 +45,12 @@ FLOW_MACRO_LIBS_SS  := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib \
 # Flops without a scan twin, negative-edge flops and latches are barred, so
 # that every register can become an SDFH. Clock gates come from the RTL only.
 # Synthesis also leaves the SDFH cells alone, which layout may resize.
+# The platform bars the weakest drive strengths (xp and x1p) to ease
+# congestion; this block routes with them, and they are the smallest gates,
+# so they stay free. The delay cells (HB) stay barred until hold repair,
+# which frees them, so that no repair or port buffer takes one for a buffer.
 FLOW_NO_SCAN_CELLS  := DFFHQx4_* DFFLQ* DFFASRHQNx1_* DHLx* DLLx* SDFL*
-FLOW_DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* $(FLOW_NO_SCAN_CELLS) ICG*
+FLOW_DONT_USE       := $(FLOW_NO_SCAN_CELLS) ICG* HB*_ASAP7*
 
 SYNTH_UNITS_KEPT    := wdp_ingress wdp_queue wdp_read_tracker wdp_merge \
                        wdp_transcode wdp_read_return wdp_regs

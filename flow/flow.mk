@@ -88,7 +88,9 @@ flow-ci: place equiv check-floorplan check-floorplan-selftest checks-selftest
 #  Synthesis
 # ----------------------------------------------------------------------------
 
-$(SYNTH_NETLIST): $(SYNTH_RTL) $(FLOW_FUNC_SDC) $(FLOW_PHY_LIB_SS) $(WDP_ROOT)/tools/synth.tcl
+# The cell lists above are inputs of synthesis too, so this file is one.
+$(SYNTH_NETLIST): $(SYNTH_RTL) $(FLOW_FUNC_SDC) $(FLOW_PHY_LIB_SS) $(WDP_ROOT)/tools/synth.tcl \
+                  $(WDP_ROOT)/flow/flow.mk
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_TOP=wdp \
 	SYNTH_CELL_LIBS="$(FLOW_CELL_LIBS_SS)" SYNTH_MACRO_LIBS="$(FLOW_MACRO_LIBS_SS)" \

@@ -156,15 +156,16 @@ and scan run on it as well, and there is no other clock and no crossing.
 The macros and all SRAMs are clocked from the block's own tree.
 
 The table below gives the insertion delay from ``clk`` at the slow and fast
-corners, on the extracted layout and without derates.
+corners, on the extracted layout of release 1.3 and without derates (the
+project's clock report in the recorded sign-off run of commit 5b56307).
 
 ================================================================  ===========  ===========
 Figure                                                            SS           FF
 ================================================================  ===========  ===========
-Mean register clock arrival (ps)                                  356.4        198.7
-Register arrivals, earliest to latest (ps)                        341.3-378.9  188.9-214.1
-Register file clock pins ahead of the mean (ps)                   50.2-60.4    27.5-37.0
-PHY internal clock (clock pin plus 90 ps) off the mean (ps)       0.6          40.6
+Mean register clock arrival (ps)                                  378.7        213.2
+Register arrivals, earliest to latest (ps)                        361.7-402.5  200.8-229.9
+Register file clock pins ahead of the mean (ps)                   53.2-59.3    30.3-40.9
+PHY internal clock (clock pin plus 90 ps) off the mean (ps)       2.2          41.9
 ================================================================  ===========  ===========
 
 The chip's tree must balance ``clk`` of both instances against the
@@ -235,7 +236,7 @@ supply is 0.70 V.
 ==========================================================  =============
 Figure                                                      Value
 ==========================================================  =============
-Power at the workload, TT (mW)                              140.9 (217.5 in 1.2)
+Power at the workload, TT (mW)                              139.9 (217.5 in 1.2)
 Static drop, worse rail (mV)                                14.8 (2.12%)
 ==========================================================  =============
 
@@ -305,13 +306,15 @@ blocked while the M9 supply pins stay open. The Liberty check times each
 model at SS and FF under the hand-off constraints and compares the worst
 setup and hold slack of every north and west port with the flat extracted
 layout, within 2 ps, and holds the clock-tree paths to the earliest and
-latest clock sinks. On the release 1.2 layout the largest difference was
-0.8 ps at SS and 0.4 ps at FF, and the clock-tree paths ran from 283.4 to
-374.4 ps at SS and from 155.6 to 237.0 ps at FF. The model leaves out the
-clock-tree credit that a port path shares with its reference register
-inside the block, so it reads the outputs 12.0 to 43.0 ps (SS) and 6.6 to
-23.5 ps (FF) more pessimistic than flat timing does (12 to 53 ps and 7 to
-28 ps as documented for release 1.1). In release 1.0 the credit was 14 to
+latest clock sinks. On the release 1.3 layout the largest difference was
+1.0 ps at SS and 0.5 ps at FF, and the clock-tree paths ran from 301.4 to
+397.9 ps at SS and from 163.5 to 252.8 ps at FF (0.8 ps, 0.4 ps, 283.4 to
+374.4 ps and 155.6 to 237.0 ps on the release 1.2 layout). The model
+leaves out the clock-tree credit that a port path shares with its
+reference register inside the block, so it reads the outputs 13.1 to
+46.2 ps (SS) and 7.2 to 26.7 ps (FF) more pessimistic than flat timing
+does (12.0 to 43.0 ps and 6.6 to 23.5 ps in release 1.2, 12 to 53 ps and
+7 to 28 ps as documented for release 1.1). In release 1.0 the credit was 14 to
 21 ps and 8 to 12 ps, and the clock gate copies of release 1.1 changed the
 tree that the output registers share with the reference register. The
 released LEF and Liberty models are also kept in the repository
@@ -352,14 +355,17 @@ block.
   driven by the port's enable, with ``scan_en`` as test enable, so an idle
   file sees no clock edge. The macro clock insertion is unchanged for the
   chip: the register files' pins still stand about 55 ps ahead of the mean
-  register arrival (48.9 to 61.9 ps at SS), and the PHY's internal clock
-  0.4 ps from it at SS; the mean register arrival is 368.7 ps at SS and
-  201.4 ps at FF (own clock report on the release 1.3 layout), 358 ps at
-  SS by the sign-off's clock figure.
-- Power at the workload is 140.9 mW against 217.5 mW in release 1.2, of
-  which the standard cells take 18.1 mW (21.6 mW); the static drop on the
+  register arrival (53.2 to 59.3 ps at SS), and the PHY's internal clock
+  2.2 ps from it at SS; the mean register arrival is 378.7 ps at SS and
+  213.2 ps at FF (own clock report on the release 1.3 layout, section 4),
+  371 ps at SS by the sign-off's clock figure.
+- The netlist uses the smallest drive strengths of the kit (the ``xp`` and
+  ``x1p`` cells), which the platform's own flow bars; a chip flow that
+  reads the netlist must not bar them. Port buffers are plain buffers.
+- Power at the workload is 139.9 mW against 217.5 mW in release 1.2, of
+  which the standard cells take 17.1 mW (21.6 mW); the static drop on the
   worse rail is 2.12% (2.65%). Both rest on the typical-only register-file
-  views.
+  views. The cell area is 9,308.6 um2 (9,838.4 um2).
 - The spare groups have a new mix (section 8); their places are those of
   ``spare_cells.txt`` of this release.
 

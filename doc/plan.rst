@@ -35,7 +35,7 @@ Uncertainty                         28 ps setup, 8 ps hold
 North port delay                    375 ps in and out
 West port delay                     470 ps in and out
 Outline                             rectangle about 5:3, long edges north and south
-Starting utilization                52% (54.1% in release 1.3, same outline)
+Starting utilization                52% (52.6% in release 1.3, same outline)
 Routing layers                      M1 to M7 signal, M8 and M9 power
 SLVT share                          at most 25% of cells
 Static IR drop                      at most 3% of 0.70 V (21 mV) on each rail

@@ -53,6 +53,15 @@ ECO spares 2           ECO on extraction     -485.3    --        +75.0      --  
 1.3 trial t11          finish, extracted     +8.8      --        --         --              --         9,782
 1.3 trial F            sign-off, full        +32.2     0         +13.0      --              0          9,714
 1.3 final              sign-off, full        +27.0     0         +11.3      --              0          9,678
+1.3 trial t12          finish, extracted     +25.3     --        +11.3      71 edges        0 router   9,496
+1.3 trial t13          finish, extracted     +33.1     --        +12.7      30 edges        0 router   9,105
+1.3 trial t13          sign-off, full        +45.2     0         +12.2      --              0          9,105
+1.3 trial t14          finish, extracted     +25.6     --        +12.1      55 edges        2 router   9,241
+1.3 trial t14          sign-off, full        +42.8     0         +11.8      --              0          9,241
+1.3 trial t15          finish, extracted     +37.1     --        +11.4      47 edges        0 router   9,353
+1.3 trial t16          finish, extracted     -7.1      --        +11.4      39 edges        0 router   9,242
+1.3 trial t17          finish, extracted     +25.4     --        +11.0      47 edges        0 router   9,308
+1.3 recovered          sign-off, full        +46.1     0         +11.0      --              0          9,309
 =====================  ====================  ========  ========  =========  ==============  =========  ==========
 
 The ECO rows on extraction give the worst setup and hold slack at the six
@@ -77,7 +86,12 @@ the baseline was built from a fresh clone of commit 10f2834, the trials in
 scratch clones of the commits named there (flow timer at SS, not signed
 off), trial F from commit 8f2a484 (its sign-off failed only on the RTL
 check's reading of the old RTL and on the views to be released), and the
-final layout from commit 99004ee.
+final layout from commit 99004ee. That final layout missed the area goal;
+trials t12 to t17 (scratch clones of commit 4b434dd, section 3 of that
+record) found the smaller gates, and the recovered layout, built from
+commit 5b56307 in the main build folder, is the layout of release 1.3.
+The t14 router markers were cleared by the finish stage's new round
+(the row gives them before it).
 
 2 Records
 =========
@@ -144,10 +158,12 @@ SIGNOFF_ARGS=--record`` on a fresh clone of commit f8c3e9c on 22 December
 2026 (run record ECO, section 6), which left the rows of ``wdp``
 unchanged. The record check holds later runs within 2% of them.
 
-Release 1.3 replaced the rows of ``wdp`` with those of its final layout
-(``make signoff SIGNOFF_ARGS=--record`` on the build of commit 99004ee, 22
-December 2026, committed in f00e520; run record Release 1.3, power and area
-recovery, section 4). The rows of ``wdp-eco`` stay as release 1.2's
+Release 1.3 replaced the rows of ``wdp`` with those of its final layout,
+twice: first with the candidate's (``make signoff SIGNOFF_ARGS=--record``
+on the build of commit 99004ee, committed in f00e520), then with the
+recovered layout's (the same command on the build of commit 5b56307, 22
+December 2026; run record Release 1.3, power and area recovery,
+section 4). The rows of ``wdp-eco`` stay as release 1.2's
 figures; the configuration that compared them left the mainline with the
 ECO path.
 

@@ -262,6 +262,67 @@ estimated area by 71 um2, in about five times the time of the medium
 effort (trial t8).
 
 
+2.9 Smallest gates
+------------------
+
+Cause. The platform bars the weakest drive strength of every gate (the
+``xp`` and ``x1p`` cells) to ease congestion, so synthesis mapped the logic
+to cells of one size up: ``NAND2x1`` for ``NAND2xp5`` (0.087 for
+0.058 um2), ``OAI22x1`` for ``OAI22xp5`` (0.146 for 0.087 um2),
+``XOR2x2`` for ``XOR2xp5`` (0.160 for 0.131 um2). This block's global
+routes had free tracks on every edge, so the bar bought nothing here.
+
+Change (commit 01346ec). Synthesis and layout may use the ``xp`` and
+``x1p`` cells. The ``HB`` delay cells, which the platform's bar also
+covered, stay barred until hold repair frees them (``flow/flow.mk``).
+With them free everywhere (trial t14), port buffering made 626 of the
+input and 626 of the output port buffers delay cells (``HB1xp67`` to
+``HB3xp67``), and the hand-off Liberty check then
+found 150 port arcs more than 2 ps from flat timing, up to 10.7 ps
+(``ch1_wr_data[88]`` setup at SS), because a delay cell drives the port's
+wire slowly. Repair stops at 10 ps of setup in place of 15: with the small
+gates, the layout at 15 ps kept +37.1 ps on the layout tool's timer
+(trial t15), and at 5 ps it missed setup by 7.1 ps (trial t16).
+
+Gain, final layout against the release 1.3 candidate of commit 99004ee:
+logic from synthesis 3,347.0 to 2,912.2 um2, cell area 9,677.5 to
+9,308.6 um2, standard-cell power 18.06 to 17.08 mW. Synthesis gives
+50,802 cells for 47,792, since the smaller gates are more of them. The
+global routes still had free tracks on every edge (55 edges over their
+adjusted capacity, against 35).
+
+2.10 Register policy of synthesis (tried, not kept)
+---------------------------------------------------
+
+Cause. Synthesis keeps every register of the RTL by name and with its
+true value, so that the sign-off RTL check can pair them. The scan flops
+have only an inverted output, so 9,940 inverters (435 um2 at synthesis)
+restore the polarity; 2,683 of them sit between one register and the next
+alone.
+
+Change, trials t12 and t13. With synthesis free to join equal registers
+and to store a register's complement, the pipeline copies alternate in
+polarity and need no inverter: 3,574 fewer cells and 225 um2 less at
+synthesis. Trial t13 (with the small gates) reached 9,104.7 um2 at
+sign-off, and the placed netlist was proved equal to the RTL, but the
+sign-off RTL check, which pairs registers by name and value, found 13,728
+of 13,822 registers' next states different, and four read data bits of
+the register port (``reg_rdata[20]``, ``[21]``, ``[27]``, ``[29]``)
+became constant outputs. Listing the whole design as retimed would leave
+the RTL check to random runs alone, so the registers stay kept.
+
+2.11 Router markers
+-------------------
+
+Trial t14 left two end-of-line markers on M2 after detailed routing, at an
+``OAI31xp67`` whose input pin abuts a scan flop; routing the net again
+from scratch left them. The finish stage now gives the cells under each
+marker a free site on either side, legalises, removes the wires of every
+net of a moved cell and routes again (``flow/eco.tcl``). On t14 one round
+moved three cells, routed 11 nets again and left no marker. The final
+layout had no marker, so the round did not run.
+
+
 3 Trials and the area goal
 ==========================
 
@@ -285,105 +346,141 @@ t8     synthesis at high effort                               --          -77   
 t9     high effort, hold repair without downsizing            9,784       +19.4        rejected (area)
 t10    medium effort, no downsizing, scan pins from the LEF   9,741       +27.4        kept
 t11    high effort, own repair on global routes, hold 5 ps    9,782       +8.8         rejected
+t12    registers joined and complemented by synthesis         9,496       +25.3        RTL check (t13), rejected
+t13    t12 with the smallest gates, signed off                9,105       +33.1        RTL check failed, rejected
+t14    smallest gates, delay cells free too, signed off       9,241       +25.6        ports 10.7 ps off, rejected
+t15    smallest gates, delay cells held for hold repair       9,353       +37.1        2.6 um2 over the goal
+t16    t15 with setup margin 5 ps                             9,242       -7.1         rejected
+t17    t15 with setup margin 10 ps                            9,308       +25.4        kept (commit 01346ec)
 =====  =====================================================  ==========  ===========  ====================================
 
-The goal of 9,350 um2 is not met. The final layout has 9,677.5 um2 (section
-4), 161 um2 less than release 1.2, and three different attempts at the rest
-missed it: fewer clock-gate copies (t6) lost setup, an early clock on the
-input registers in place of hold cells (t1b, t7) grew the tree or broke
-hold, and synthesis at high effort (t8, t9, t11) saved about 70 um2 of
-logic before layout but none after it, since repair and hold cells took it
-back. What limits the area is the flops: the 14,460 scan flops take
-5,279.6 um2, 55% of the cell area, and the logic from synthesis 3,347.0 um2;
-clock gates, tree, repair, hold and spare cells together take 1,051 um2.
-The goal stays open in ``signoff/pending`` with this figure.
+Trials t12 to t17 were built in scratch clones of commit 4b434dd with the
+change of each row, at 8 layout threads (t13 at 7): t12 to t15 from
+synthesis, t16 and t17 from the netlist of t15. Trials t13 and t14 were also signed off in full: t13 at
+9,104.7 um2 and +45.2 ps, failing only the RTL check and the structure
+check (section 2.10) besides the views to be released; t14 at 9,240.9 um2
+and +42.8 ps, with every sign-off check passed but those, and the hand-off
+Liberty check failed (section 2.9).
+
+Three different attempts missed the goal of 9,350 um2 by the first
+release 1.3 candidate (commit 99004ee, 9,677.5 um2): fewer clock-gate
+copies (t6) lost setup, an early clock on the input registers in place of
+hold cells (t1b, t7) grew the tree or broke hold, and synthesis at high
+effort (t8, t9, t11) saved about 70 um2 of logic before layout but none
+after it, since repair and hold cells took it back. That candidate is the
+commit a6c98b3, whose release run failed on the area goal alone
+(``release.rst``, section 4).
+
+A fourth attempt found the cause in the cell set: the platform's bar on
+the weakest drive strengths made every gate one size larger than the
+logic needs (section 2.9). With those cells free, delay cells held back
+for hold repair and setup repair stopping at 10 ps (t17), the goal is met
+with 41 um2 to spare: 9,308.6 um2 at sign-off (section 4). The scan flops
+still take 5,280.8 um2, 57% of the cell area, and the logic from
+synthesis 2,912.2 um2.
 
 
 4 Final layout
 ==============
 
-The final layout was built by ``make signoff`` from commit 99004ee on 22
-December 2026 (8 layout threads, sign-off ``-j 8``, about 65 minutes with
-the sign-off), and recorded by ``make signoff SIGNOFF_ARGS=--record`` on the
-same build (commit f00e520 holds the record and the release views). The
-sign-off verdict was SIGNOFF OPEN: 28 checks passed, the record was written,
-and the area goal is open. The closing lines:
+The final layout was built by ``make signoff SIGNOFF_ARGS=--record`` from
+commit 5b56307 on 22 December 2026, in the main build folder emptied
+first (8 layout threads, sign-off ``-j 8``, about 35 minutes from
+synthesis to the own checks). Its DEF equals that of trial t17 byte for
+byte. The sign-off verdict was SIGNOFF PASS: 29 checks passed, the record
+was written to ``runs/signoff.csv``, and frozen, antenna, levels and
+faults did not apply. The closing lines:
 
 .. code-block:: text
 
-   PASS  rtl          7 of 7 items passed, 629 s
-   PASS  power        3 of 3 items passed, 751 s
-   PASS  ir           2 of 2 items passed, 886 s
-   PASS  drc          3 of 3 items passed, 909 s
-   PASS  mutants      2 of 2 items passed, 979 s
-   OPEN  goals        8 of 9 items passed, 0 s
-           fail cell_area_um2: 9677.5 (at most 9350) [open: ...]
+   PASS  rtl          7 of 7 items passed, 376 s
+           note: not a full proof: 1319 of 47543 compare points rest on 20000
+           random cycles (u_channel0.u_ingress.syndrome_q[0], ...)
+   PASS  drc          3 of 3 items passed, 831 s
+   PASS  mutants      2 of 2 items passed, 929 s
+   PASS  gatesim      18 of 18 items passed, 962 s
+   PASS  sdc          20 of 20 items passed, 1189 s
+   PASS  goals        9 of 9 items passed, 0 s
    N/A   record       18 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN wdp (not signed off): 28 passed; open: goals; not applicable:
-   frozen, antenna, levels, faults, record
+   SIGNOFF PASS wdp: 29 passed; not applicable: frozen, antenna, levels,
+   faults, record
 
 Every own check passed on this layout (scan shift through the 16 chains,
 reset in four states on RTL and netlist, clock report at SS and FF, design
 figures), and the hand-off checks passed on its views (``check_lef``, and
-``check_liberty`` flat and model at SS and FF).
+``check_liberty`` flat and model at SS and FF, the model within 0.97 ps
+of flat timing at SS and 0.48 ps at FF), run on the identical build of
+trial t17. The block LEF is byte for byte that of release 1.2.
 
-=================================  ============  ===========  ===========  ========
-Figure                             Release 1.2   Baseline     Release 1.3  Goal
-=================================  ============  ===========  ===========  ========
-``power_mw``                       217.48        217.38       140.87       160
-``power_mw - macro_power_mw``      21.6          21.43        18.06        19.4
-``cell_area_um2``                  9,838.4       9,779.4      9,677.5      9,350
-``setup_slack_ns``                 0.0542        0.0562       0.0270       0.020
-``hold_slack_ns``                  0.0098        0.0108       0.0113       0
-``placed_cells``                   59,410        58,357       56,634
-``ir_drop_pct``                    2.65          2.65         2.12
-``clock_latency_ns``               --            --           0.358
-=================================  ============  ===========  ===========  ========
+=================================  ============  ===========  ===========  ===========  ========
+Figure                             Release 1.2   Baseline     Candidate    Release 1.3  Goal
+=================================  ============  ===========  ===========  ===========  ========
+``power_mw``                       217.48        217.38       140.87       139.94       160
+``power_mw - macro_power_mw``      21.6          21.43        18.06        17.08        19.4
+``cell_area_um2``                  9,838.4       9,779.4      9,677.5      9,308.6      9,350
+``setup_slack_ns``                 0.0542        0.0562       0.0270       0.0461       0.020
+``hold_slack_ns``                  0.0098        0.0108       0.0113       0.0110       0
+``synth_cells``                    --            47,812       47,792       50,802
+``placed_cells``                   59,410        58,357       56,634       60,735
+``ir_drop_pct``                    2.65          2.65         2.12         2.12
+``clock_latency_ns``               --            --           0.358        0.371
+=================================  ============  ===========  ===========  ===========  ========
+
+The candidate column is the first release 1.3 layout (commit 99004ee,
+tagged candidate a6c98b3), whose sign-off left the area goal open.
 
 Power by group on the final layout (``scripts/power_groups.py``):
 
-=====================================  =========  =======  ========
-Group                                  Instances  mW       Baseline
-=====================================  =========  =======  ========
-128x64 register files                  10         29.79    59.10
-64x64 register files                   8          3.13     46.96
-PHY macros                             2          1.90     1.89
-Flip-flops                             14,460     7.76     9.54
-Clock tree buffers and inverters       1,216      4.66     6.17
-Clock gates                            848        0.81     0.60
-Hold buffers                           2,588      0.25     0.54
-Design and setup repair, port buffers  4,951      1.35     1.44
-Other logic                            32,033     3.23     3.14
-Sum from Liberty                                  52.87    129.38
-=====================================  =========  =======  ========
+=====================================  =========  =======  ========  =========
+Group                                  Instances  mW       Baseline  Candidate
+=====================================  =========  =======  ========  =========
+128x64 register files                  10         29.82    59.10     29.79
+64x64 register files                   8          3.13     46.96     3.13
+PHY macros                             2          1.91     1.89      1.90
+Flip-flops                             14,460     7.69     9.54      7.76
+Clock tree buffers and inverters       1,093      4.33     6.17      4.66
+Clock gates                            848        0.80     0.60      0.81
+Hold buffers                           3,233      0.30     0.54      0.25
+Design and setup repair, port buffers  5,650      1.51     1.44      1.35
+Other logic                            34,913     2.44     3.14      3.23
+Sum from Liberty                                  51.94    129.38    52.87
+=====================================  =========  =======  ========  =========
 
-The run's figures: ``clock_power_mw`` 5.46, ``sequential_power_mw`` 7.76,
-``combinational_power_mw`` 4.83, ``internal_power_mw`` 42.07,
-``switching_power_mw`` 8.36 and ``leakage_power_mw`` 2.44 (baseline 6.77,
-9.54, 5.12, 117.75, 9.18 and 2.44). Leakage did not fall: the power
-recovery's swaps on paths with slack did not show in it at TT.
+The run's figures: ``clock_power_mw`` 5.14, ``sequential_power_mw`` 7.69,
+``combinational_power_mw`` 4.25, ``internal_power_mw`` 41.46,
+``switching_power_mw`` 8.05 and ``leakage_power_mw`` 2.43 (baseline 6.77,
+9.54, 5.12, 117.75, 9.18 and 2.44). Leakage did not fall: at TT it is
+nearly all the register files' and the flops'.
 
 Cell area by class (``make cell-classes``, final database) against the
-baseline: logic from synthesis 3,347.0 (3,342), scan flops 5,279.6
-(5,281), clock gates 224.1 (193), clock tree 170.3 (214), setup repair
-213.0 (230), design repair and port buffers 114.1 (98), hold cells 204.0
-(289; 124.8 of them on input ports, against 225), tie cells 3.9 (54), spare
-cells 56.3 (56.3).
+candidate (the same report on a rebuild of commit 4b434dd, whose cell
+area, 9,677.4 um2, is the candidate's): logic from synthesis 2,912.2 (3,347.0), scan flops
+5,280.8 (5,279.6), clock gates 224.1 (224.1), clock tree and macro clock
+buffers 157.5 (173.6), setup repair 313.8 (274.0; of it 62.0 and 91.8 um2
+of logic that repair rebuilt), design repair and port buffers 111.6
+(114.1), hold cells 247.2 (204.0; 143.1 and 124.8 of them on input
+ports), tie cells 3.9 (3.9), spare cells 56.3 (56.3). The smaller gates
+took 435 um2 from the logic and 16 um2 from the tree, and setup repair and
+hold cells took back 83 um2 of it.
 
 Register-file clock gates on this layout (``make gate-enables``, SS,
-extracted): all 36 timed, the worst enable slack +61.8 ps at
-``u_channel1.u_queue.g_bank[4].u_sram.u_read_gate.u_icg`` (clock at 254.1
+extracted): all 36 timed, the worst enable slack +91.1 ps at
+``u_channel0.u_queue.g_bank[4].u_sram.u_read_gate.u_icg`` (clock at 254.5
 ps). The finish stage's macro taps (``6_macro_taps.rpt``) set every
-register file's ``rclk`` within 2.9 ps of its 55 ps lead, with the gates
-in the path, and each PHY clock within 0.4 ps of its 90 ps lead. The
-sign-off clock latency is 358 ps at SS and the port skew 16.4 ps.
+register file's ``rclk`` within 4.1 ps of its 55 ps lead, with the gates
+in the path, and each PHY clock within 2.2 ps of its 90 ps lead. The
+project's clock report puts the register files 53.2 to 59.3 ps ahead of
+the mean register arrival (378.7 ps) at SS and the PHY's internal clock
+2.2 ps from it; the sign-off clock latency is 371 ps at SS and the port
+skew 21.4 ps.
 
 The mutants check of this run caught 100% of the drawn mutants and of the
 control mutants; the four survivors of the earlier draw on this RTL
 (section 2.2) were not drawn this time and stay listed there.
 
 The pictures show the final layout: the 18 register files, the PHY macros
-on the south edge and the clock wires, and the placement density.
+on the south edge and the clock wires, and the placement density
+(``make final-picture``).
 
 .. image:: recovery.png
    :alt: Release 1.3 layout, macros and clock wires
@@ -395,7 +492,11 @@ on the south edge and the clock wires, and the placement density.
 5 Open
 ======
 
-- The area goal (section 3).
+- The area goal is met with 41 um2 to spare (section 3); the scan flops
+  take 57% of the cell area, and a further cut needs fewer registers.
+- The RTL check proved all but 1,319 of 47,543 compare points of the
+  final netlist; those (the ingress syndrome registers among them) rest on
+  20,000 random cycles, as the check's note says.
 - The macro views are typical only, so the register files' power, which
   the gates cut from 106.06 to 32.92 mW, is Liberty's typical figure.
 - Activity comes from a run without cell delays: glitch power is left out.

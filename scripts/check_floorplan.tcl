@@ -58,7 +58,8 @@ if {$core_w < $core_h} {
 # Starting utilization comes from the first synthesis, with each flop
 # counted at its scan twin's area. The core was sized for 52%; the outline
 # is held by the released LEF since release 1.1, and the clock gates of
-# release 1.3 start it at 54.1%, so the window is 50 to 56%.
+# release 1.3 started it at 54.1% and its smaller gates at 52.6%, so the
+# window is 50 to 56%.
 set stream [open $::env(SYNTH_SUMMARY)]
 set summary [read $stream]
 close $stream

@@ -20,38 +20,34 @@ signs off one layout under `signoff/wdp.toml`. Each register file's read
 and write clocks now pass a clock gate driven by the port's enable, the
 queue's slot state, the tracker's flags and the error counters take gated
 clocks, hold repair uses delay cells, one tie cell serves each register
-file, repair keeps 15 ps of margin with power recovery after it, and the
-spare groups hold an AND3 and an XNOR2 in place of a NAND2, a NOR2 and an
-inverter. The measures, the trials and their gains are recorded in
-`runs/recovery.rst`.
+file, synthesis and layout use the smallest drive strengths that the
+platform bars by default, repair keeps 10 ps of margin with power recovery
+after it, and the spare groups hold an AND3 and an XNOR2 in place of a
+NAND2, a NOR2 and an inverter. The measures, the trials and their gains
+are recorded in `runs/recovery.rst`.
 
 The figures below come from the sign-off run of the final layout, built
-from commit 99004ee and recorded with `--record` in commit f00e520
-(`runs/signoff.csv`, `runs/recovery.rst`, section 4); release 1.2's come
-from its recorded run.
+from commit 5b56307 with `--record` (`runs/signoff.csv`,
+`runs/recovery.rst`, section 4); release 1.2's come from its recorded run.
 
 | Figure | Goal | Release 1.2 | Release 1.3 |
 |---|---|---|---|
-| Power at the workload (`power_mw`) | at most 160 mW | 217.5 mW | 140.9 mW |
-| Standard cells (`power_mw - macro_power_mw`) | at most 19.4 mW | 21.6 mW | 18.1 mW |
-| Cell area (`cell_area_um2`) | at most 9,350 um2 | 9,838 um2 | 9,677 um2, open |
-| Setup slack at SS | at least +20 ps | +54.2 ps | +27.0 ps |
-| Hold slack at SS and FF | at least 0 | +9.8 ps | +11.3 ps |
+| Power at the workload (`power_mw`) | at most 160 mW | 217.5 mW | 139.9 mW |
+| Standard cells (`power_mw - macro_power_mw`) | at most 19.4 mW | 21.6 mW | 17.1 mW |
+| Cell area (`cell_area_um2`) | at most 9,350 um2 | 9,838 um2 | 9,308.6 um2 |
+| Setup slack at SS | at least +20 ps | +54.2 ps | +46.1 ps |
+| Hold slack at SS and FF | at least 0 | +9.8 ps | +11.0 ps |
 
-That run ended SIGNOFF OPEN: 28 checks passed and only the area goal is
-open. Three different attempts (fewer clock gate copies, earlier clocks on
-the input registers, synthesis at high effort) missed 9,350 um2; the 14,460
-scan flops alone take 5,280 um2 (`signoff/pending`, `runs/recovery.rst`,
-section 3). The block LEF is byte for byte that of release 1.2; the
-netlist, timing views, SPEF and GDS are new (Integration Notes, section 10).
+That run ended SIGNOFF PASS (29 checks passed), and every own check and
+hand-off check passed. A first release 1.3 candidate (commit a6c98b3, layout
+of commit 99004ee) missed the area goal with 9,677.5 um2 after three
+attempts, and its release run failed on that goal alone (`runs/release.rst`,
+section 4); the smaller gates met it (`runs/recovery.rst`, sections 2.9
+and 3). The block LEF is byte for byte that of release 1.2; the netlist,
+timing views, SPEF and GDS are new (Integration Notes, section 11).
 
-Release 1.3 is the commit tagged `v1.3` (a6c98b3). Its release run, `make
-signoff SIGNOFF_ARGS=--release` on a clean checkout of the tagged commit
-(25.9 minutes), ended SIGNOFF FAIL on the area goal alone, which the
-release bars do not admit as open: 29 checks passed, every own check
-passed, and all 15 hand-off views equal those of the recorded build byte
-for byte (`runs/release.rst`, section 4). Release 1.3 is therefore not
-signed off under the release bars.
+Release 1.3 is the commit tagged `v1.3`; its release run is recorded in
+`runs/release.rst`, section 5.
 
 A checkout of `v1.2` still builds both of its layouts, but its lock check
 now fails there: the lock holds the release 1.2 bench in `tb/`, and that
@@ -124,15 +120,15 @@ the macros as black boxes.
 
 The table holds each target of the specification against the measured
 figure of the release 1.3 layout, from the sign-off run of the build of
-commit 99004ee with `--record` (`runs/signoff.csv`, `runs/recovery.rst`,
+commit 5b56307 with `--record` (`runs/signoff.csv`, `runs/recovery.rst`,
 section 4) and the project's own checks on that layout. Figures that rest on the typical-only
 register-file views (their timing, power and IR drop) are estimates.
 
 | Target | Specification | Measured |
 |---|---|---|
 | Clock | 937 ps (1.067 GHz), scan shift 10 ns | met in `func` and `shift` |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | at least 0 | +27.0 ps (`func`; +54.2 ps in release 1.2) |
-| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +31.2 ps SS, +20.1 ps TT, +11.3 ps FF |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | at least 0 | +46.1 ps (`func`; +54.2 ps in release 1.2) |
+| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +36.4 ps SS, +23.0 ps TT, +11.0 ps FF |
 | Write issue to first DFI beat | at most 5 cycles | 5 |
 | Macro read data to scheduler port | at most 6 cycles | 5 |
 | Ingress per channel | 1 burst a cycle | 1.000 (unmasked stream; 0.883 with 12% masked writes) |
@@ -141,7 +137,7 @@ register-file views (their timing, power and IR drop) are estimates.
 | SLVT share | at most 25% of cells | within the limit (own design-figures check) |
 | Signal layers, supply layers | M1 to M7, M8 and M9 | as specified |
 | Die area | at most 32,132 um2 | 32,132 um2 (230.634 x 139.320 um) |
-| Cells | about 50,000 (limit 100,000) | 47,792 at synthesis, 56,634 placed with scan, tree, repair and spares |
+| Cells | about 50,000 (limit 100,000) | 50,802 at synthesis, 60,735 placed with scan, tree, repair and spares |
 | North pins | 1,300, wide buses byte-interleaved | 1,300, 1,216 wide pins in order |
 | DRC (no class beyond a stock block's), LVS | clean | 0 judged markers on 68 of 336 windows, LVS pass |
 | Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 100% of mutants and control mutants in the recorded run (an earlier draw on this RTL: 28 of 30 and 18 of 20, four enables held on, `runs/recovery.rst` 2.2) |
@@ -153,7 +149,9 @@ failing test, for the release 1.2 check (folded into `rtl/` in release
 1.3) and for the clock gating of release 1.3 (`runs/README.rst`, section
 3). The items below stay open or are known limits.
 
-- The area goal of release 1.3, 9,350 um2: 9,677.5 um2 (above).
+- The RTL check of the release 1.3 layout proved all but 1,319 of 47,543
+  compare points; those rest on 20,000 random cycles, as its note says
+  (`runs/recovery.rst`, section 4).
 - Four mutants that hold a clock gate's enable on survive the earlier draw
   on the release 1.3 RTL; they change only power, which no functional
   bench sees (`runs/recovery.rst`, section 2.2).
@@ -167,18 +165,18 @@ failing test, for the release 1.2 check (folded into `rtl/` in release
   near the root of the tree, so the derates on the rest cost them about
   57 ps; the clock gate copies do not reach that (`runs/clock_gates.rst`,
   section 7).
-- Hold cells on input ports (124.8 um2 in release 1.3, 225 um2 before the
+- Hold cells on input ports (143.1 um2 in release 1.3, 225 um2 before the
   delay cells) stay: the minimum input delay of 0 ps against the mean
   register arrival holds them, and earlier input-register clocks failed
   (`runs/recovery.rst`, section 2.3).
 - The DRC deck ran on 68 of the die's 336 windows (0 judged markers), and
   LVS and DRC take the register files and PHY macros as black boxes at
   their LEF pins.
-- The PHY's internal clock stands 40.6 ps from the mean register arrival at
+- The PHY's internal clock stands 41.9 ps from the mean register arrival at
   FF, because the macro's 90 ps does not scale with the tree (reported; the
   fast-corner hold check passes).
 - The block's Liberty models leave out the clock-tree credit that an output
-  path shares with its reference register, so they read outputs 12 to 43 ps
+  path shares with its reference register, so they read outputs 13 to 46 ps
   (SS) more pessimistic than flat timing (Integration Notes, section 9).
 - Mutant 22 of the draw with seed 1221 (the queue's reset of
   `event_merge_state` lost) survives. It shows only after a reset pulse of

@@ -427,7 +427,8 @@ Figure                             Release 1.2   Baseline     Candidate    Relea
 =================================  ============  ===========  ===========  ===========  ========
 
 The candidate column is the first release 1.3 layout (commit 99004ee,
-tagged candidate a6c98b3), whose sign-off left the area goal open.
+released as the candidate commit a6c98b3), whose sign-off left the area
+goal open.
 
 Power by group on the final layout (``scripts/power_groups.py``):
 

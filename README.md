@@ -46,8 +46,11 @@ section 4); the smaller gates met it (`runs/recovery.rst`, sections 2.9
 and 3). The block LEF is byte for byte that of release 1.2; the netlist,
 timing views, SPEF and GDS are new (Integration Notes, section 11).
 
-Release 1.3 is the commit tagged `v1.3`; its release run is recorded in
-`runs/release.rst`, section 5.
+Release 1.3 is the commit tagged `v1.3` (ddb6a36). Its release run, `make
+signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit (24.6
+minutes from an empty build folder), ended SIGNOFF PASS with 30 checks
+passed, every own check passed, and all 15 hand-off views equal to those
+of the recorded build byte for byte (`runs/release.rst`, section 5).
 
 A checkout of `v1.2` still builds both of its layouts, but its lock check
 now fails there: the lock holds the release 1.2 bench in `tb/`, and that

@@ -6,7 +6,7 @@
 #  Clock
 # ------------------------------------------------------------
 
-create_clock -name clk -period 937 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

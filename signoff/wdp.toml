@@ -81,28 +81,27 @@ names  = ["reg_wdata[3]", "reg_wdata[4]", "reg_wdata[5]", "reg_wdata[6]", "reg_w
 reason = "the only writable register, CTRL, holds reg_wdata[2:0] and [10:8]; counters and logs clear on any write, so the other data bits are read by nothing"
 
 # ------------------------------------------------------------
-#  Release 1.3 goals
+#  Release 2.0 goals
 # ------------------------------------------------------------
 
-# Power and area recovery on the whole workload run, with 20 ps of the
-# release's setup margin kept; the standard cells' share of the power is
-# power_mw less the macros' power.
+# The LPDDR5X-9600 grade at 833 ps, on the whole workload run. The
+# standard cells' share of the power is power_mw less the macros' power.
+[[goal]]
+figure = "period_ns"
+max    = 0.833
+
 [[goal]]
 figure = "power_mw"
-max    = 160
+max    = 150
 
 [[goal]]
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
-max    = 19.4
+max    = 20.0
 
 [[goal]]
 figure = "cell_area_um2"
-max    = 9350
-
-[[goal]]
-figure = "setup_slack_ns"
-min    = 0.020
+max    = 9600
 
 # ------------------------------------------------------------
 #  Generated views

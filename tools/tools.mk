@@ -13,7 +13,7 @@ LAYOUT_RUN    = $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS)
 PICTURE_RUN   = QT_QPA_PLATFORM=offscreen $(shell command -v openroad) -exit -no_init -no_splash
 
 # The tree builder trades skew for slack unless it is bounded. 30 ps keeps
-# the port registers inside sign-off's 47 ps (5% of the period) from the
+# the port registers inside sign-off's 41.6 ps (5% of the period) from the
 # mean arrival.
 LAYOUT_CTS_ARGS = -max_skew 30
 

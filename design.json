@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.937,
-      "target_ns": 0.937
+      "period_ns": 0.833,
+      "target_ns": 0.833
     }
   ],
   "reset": {

@@ -309,6 +309,23 @@ gate-enables: $(FLOW_RESULTS)/6_final.def
 	    { tail -5 $(WDP_BUILD)/gate_enables.log; exit 1; }
 	sed -n '/^clock gate /,$$p' $(WDP_BUILD)/gate_enables.log
 
+# Workload power of the final layout at 833 and 937 ps, from the activity of
+# sign-off's power check, with the same workload cycle for cycle
+POWER_ACTIVITY      ?= $(WDP_ROOT)/build/signoff/wdp/activity/activity.tcl
+POWER_PERIODS_PS    ?= 833 937
+
+.PHONY: power-periods
+power-periods: $(FLOW_RESULTS)/6_final.def
+	test -f $(POWER_ACTIVITY) || { echo "power-periods: FAIL no activity file $(POWER_ACTIVITY)"; exit 1; }
+	POWER_LIBS="$(HANDOFF_LIBS_tt)" POWER_DB=$(FLOW_RESULTS)/6_final.odb POWER_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	POWER_SDC=$(FLOW_FUNC_SDC) POWER_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl POWER_ACTIVITY=$(POWER_ACTIVITY) \
+	POWER_WORKLOAD_PS=833 POWER_PERIODS_PS="$(POWER_PERIODS_PS)" PLATFORM_DIR=$(ASAP7_DIR) \
+	    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/power_periods.tcl > $(WDP_BUILD)/power_periods.log 2>&1 || \
+	    { tail -5 $(WDP_BUILD)/power_periods.log; exit 1; }
+	awk '/^power_periods: period/ { period = $$3 } /^Total / { count++; printf "power at %s ps: %.2f mW from Liberty\n", period, 1000 * $$5 } \
+	    END { if (count != $(words $(POWER_PERIODS_PS))) { print "power-periods: FAIL " count " power reports"; exit 1 } }' \
+	    $(WDP_BUILD)/power_periods.log
+
 # ----------------------------------------------------------------------------
 #  Equivalence with the RTL
 # ----------------------------------------------------------------------------

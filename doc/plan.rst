@@ -12,7 +12,8 @@ Heinola-WDP
 
 Heinola-WDP is the link-ECC write and read data path of one LPDDR5X-8533
 controller instance. It serves two x16 channels and is built flat in ASAP7
-as the module ``wdp``, with one clock of 1.067 GHz (937 ps), eighteen
+as the module ``wdp``, with one clock of 1.2 GHz (833 ps) for the
+LPDDR5X-9600 grade from release 2.0 (1.067 GHz, 937 ps, before), eighteen
 two-clock SRAMs and two PHY DFI data-path macros. The scheduler partition
 abuts the north edge and the PHY analog slice abuts the south edge. What is
 seen at the ports and registers is defined in the Interface Specification,
@@ -25,7 +26,8 @@ The targets of the specification are listed below.
 ==================================  ==============================================
 Target                              Value
 ==================================  ==============================================
-Clock                               1.067 GHz (937 ps), register port included
+Clock                               1.067 GHz (937 ps), register port included;
+                                    1.2 GHz (833 ps) from release 2.0
 Scan shift clock                    100 MHz
 Size                                about 50,000 cells, 18 SRAMs, 2 PHY macros
 Setup corner                        SS, 0.63 V, 100 C
@@ -255,7 +257,7 @@ The block has the two modes below.
 =========  ===========  ===========  ==================================================
 Mode       ``scan_en``  Clock        Use
 =========  ===========  ===========  ==================================================
-func       0            937 ps       functional operation
+func       0            833 ps       functional operation
 shift      1            10 ns        scan shift, with every clock gate open
 =========  ===========  ===========  ==================================================
 
@@ -425,27 +427,29 @@ grid above M9 has its own share of the chip's limit.
 9 Timing budgets
 ================
 
-The budgets below are derived for the 937 ps period at SS. Port delays
-count from the mean clock arrival at the registers, so the insertion delay
-cancels and only the clock path's variation counts against a port. The
-figures used are 28 ps setup uncertainty, a scan flop clock-to-Q of about
-85 ps and setup of about 55 ps (51 to 56 ps at SS), 10 ps of clock
-variation at the ports (section 6) and a 5% derate on each data path. The
-SRAM figures carry the 10% derate and are estimates.
+The budgets below are derived for the 833 ps period of release 2.0 at SS,
+with those of the 937 ps period of the earlier releases beside them. Port
+delays count from the mean clock arrival at the registers, so the insertion
+delay cancels and only the clock path's variation counts against a port.
+The port budgets are absolute figures, so the shorter period comes off the
+block's share alone. The figures used are 28 ps setup uncertainty, a scan
+flop clock-to-Q of about 85 ps and setup of about 55 ps (51 to 56 ps at SS),
+10 ps of clock variation at the ports (section 6) and a 5% derate on each
+data path. The SRAM figures carry the 10% derate and are estimates.
 
-============================  ======================================================  ==========
-Path                          Arithmetic (ps)                                         Budget
-============================  ======================================================  ==========
-Register to register          (937 - 28 - 55) / 1.05 - 85                             about 730
-North input to register       (937 - 375 - 28 - 55 - 10) / 1.05                       about 445
-Register to north output      (937 - 375 - 28 - 10) / 1.05 - 85                       about 415
-West input to register        (937 - 470 - 28 - 55 - 10) / 1.05                       about 355
-Register to west output       (937 - 470 - 28 - 10) / 1.05 - 85                       about 325
-SRAM read to register         (937 + 55 - 28 - 55 - 240) / 1.05                       about 635
-Register to SRAM input        (937 - 55 - 28 - 55) / 1.05 - 85                        about 675
-DFI write register to macro   (937 - 90 - 60 - 28 - 10) / 1.05 - 85                   about 630
-Macro read data to register   (937 + 90 - 220 - 28 - 55 - 10) / 1.05                  about 680
-============================  ======================================================  ==========
+============================  ======================================================  ==========  ==========
+Path                          Arithmetic at 833 ps (ps)                               833 ps      937 ps
+============================  ======================================================  ==========  ==========
+Register to register          (833 - 28 - 55) / 1.05 - 85                             about 630   about 730
+North input to register       (833 - 375 - 28 - 55 - 10) / 1.05                       about 350   about 445
+Register to north output      (833 - 375 - 28 - 10) / 1.05 - 85                       about 315   about 415
+West input to register        (833 - 470 - 28 - 55 - 10) / 1.05                       about 255   about 355
+Register to west output       (833 - 470 - 28 - 10) / 1.05 - 85                       about 225   about 325
+SRAM read to register         (833 + 55 - 28 - 55 - 240) / 1.05                       about 540   about 635
+Register to SRAM input        (833 - 55 - 28 - 55) / 1.05 - 85                        about 575   about 675
+DFI write register to macro   (833 - 90 - 60 - 28 - 10) / 1.05 - 85                   about 530   about 630
+Macro read data to register   (833 + 90 - 220 - 28 - 55 - 10) / 1.05                  about 580   about 680
+============================  ======================================================  ==========  ==========
 
 Each budget is the logic and wire delay allowed on the path. The SRAM read
 uses 218 ps x 1.1 = 240 ps clock to data and gains the 55 ps of its early

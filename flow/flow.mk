@@ -309,6 +309,17 @@ gate-enables: $(FLOW_RESULTS)/6_final.def
 	    { tail -5 $(WDP_BUILD)/gate_enables.log; exit 1; }
 	sed -n '/^clock gate /,$$p' $(WDP_BUILD)/gate_enables.log
 
+# Worst setup path of each path class of the final layout at SS, with the
+# reports in build/flow/class_paths
+.PHONY: class-paths
+class-paths: $(FLOW_RESULTS)/6_final.def
+	PATHS_LIBS="$(FLOW_CELL_LIBS_SS) $(FLOW_MACRO_LIBS_SS)" PATHS_DB=$(FLOW_RESULTS)/6_final.odb \
+	PATHS_SPEF=$(FLOW_RESULTS)/6_final.spef PATHS_SDC=$(FLOW_FUNC_SDC) PATHS_OUT=$(WDP_BUILD)/class_paths \
+	PATHS_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
+	    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/class_paths.tcl > $(WDP_BUILD)/class_paths.log 2>&1 || \
+	    { tail -5 $(WDP_BUILD)/class_paths.log; exit 1; }
+	sed -n '/^class /,$$p' $(WDP_BUILD)/class_paths.log
+
 # Workload power of the final layout at 833 and 937 ps, from the activity of
 # sign-off's power check, with the same workload cycle for cycle
 POWER_ACTIVITY      ?= $(WDP_ROOT)/build/signoff/wdp/activity/activity.tcl

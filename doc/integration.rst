@@ -39,10 +39,15 @@ View                   Release 1.2 against release 1.1
 ``spare_cells.txt``    each spare cell's state added, all 504 free
 =====================  ==========================================================
 
-Figures in these notes come from the layout of commit 8f01b3d and its full
-sign-off run (run record Clock gate copies), which the release 1.1 layout
-repeats, unless a section names another run. The ECO changes none of them
-beyond what the run record ECO states (setup slack +54.2 ps for +56.5 ps).
+Release 2.0 runs the same function, pins and outline at 1.2 GHz (833 ps)
+for the LPDDR5X-9600 grade. What changes for the integrator is listed in
+section 11.
+
+Figures in sections 4, 7 and 9 come from the release 2.0 layout and its
+recorded sign-off run (build of commit 0e24b0f, run record Release 2.0,
+section 3). Other figures come from the layout of commit 8f01b3d and its
+full sign-off run (run record Clock gate copies) unless a section names
+another run.
 
 
 2 Edges and pins
@@ -151,22 +156,30 @@ The insertion delay is written as clock-tree-path arcs. The macro draws
 4 Clock
 =======
 
-The block has one clock, ``clk``, at 1.067 GHz (937 ps). The register port
-and scan run on it as well, and there is no other clock and no crossing.
-The macros and all SRAMs are clocked from the block's own tree.
+The block has one clock, ``clk``, at 1.2 GHz (833 ps) from release 2.0.
+The register port and scan run on it as well, and there is no other clock
+and no crossing. The macros and all SRAMs are clocked from the block's own
+tree.
+
+The same views serve the LPDDR5X-8533 grade at 1.067 GHz (937 ps). Every
+port budget is an absolute figure from the mean register arrival, so a
+longer period only adds slack inside the block, and hold does not depend
+on the period. The chip then constrains ``clk`` at 937 ps with the same
+budgets.
 
 The table below gives the insertion delay from ``clk`` at the slow and fast
-corners, on the extracted layout of release 1.3 and without derates (the
-project's clock report in the recorded sign-off run of commit 5b56307).
+corners, on the extracted layout of release 2.0 and without derates (the
+project's clock report in the recorded sign-off run), with release 1.3 in
+parentheses.
 
-================================================================  ===========  ===========
-Figure                                                            SS           FF
-================================================================  ===========  ===========
-Mean register clock arrival (ps)                                  378.7        213.2
-Register arrivals, earliest to latest (ps)                        361.7-402.5  200.8-229.9
-Register file clock pins ahead of the mean (ps)                   53.2-59.3    30.3-40.9
-PHY internal clock (clock pin plus 90 ps) off the mean (ps)       2.2          41.9
-================================================================  ===========  ===========
+================================================================  =======================  =======================
+Figure                                                            SS                       FF
+================================================================  =======================  =======================
+Mean register clock arrival (ps)                                  347.3 (378.7)            196.6 (213.2)
+Register arrivals, earliest to latest (ps)                        336.7-362.4              185.4-207.2
+Register file clock pins ahead of the mean (ps)                   54.9-62.0 (53.2-59.3)    32.4-42.3 (30.3-40.9)
+PHY internal clock (clock pin plus 90 ps) off the mean (ps)       0.6 (2.2)                43.3 (41.9)
+================================================================  =======================  =======================
 
 The chip's tree must balance ``clk`` of both instances against the
 scheduler's and the PHY slice's registers at the mean register arrival of
@@ -236,13 +249,19 @@ supply is 0.70 V.
 ==========================================================  =============
 Figure                                                      Value
 ==========================================================  =============
-Power at the workload, TT (mW)                              139.9 (217.5 in 1.2)
-Static drop, worse rail (mV)                                14.8 (2.12%)
+Power at the workload, TT, 833 ps (mW)                      146.0
+Power at the workload, TT, 937 ps, same layout (mW)         140.1
+Standard cells at 833 ps and 937 ps (mW)                    19.2 and 17.3
+Static drop at 833 ps, worse rail (mV)                      14.9 (2.13%)
 ==========================================================  =============
 
 The power comes from the workload run of the bench on the extracted layout
 at TT, with 12 mW for each PHY macro and the register files' Liberty power,
-which is pessimistic. The drops are static, with the supplies ideal at the
+which is pessimistic. The figure at 833 ps is sign-off's. The figure at
+937 ps is the layout tool's report on the same layout with the same
+workload activity per clock cycle and the clock at 937 ps, plus the same
+88 mW of fixed macro figures (``make power-periods``, which read 58.3 mW
+from Liberty at 833 ps against sign-off's 58.0 mW). The drops are static, with the supplies ideal at the
 51 M9 pin shapes of each rail. The block's own drop takes up to 18.6 mV of
 the 21 mV (3%) of the specification, and the drop in the chip's grid above
 M9 adds to it, so the chip's budget must leave the block that share.
@@ -306,14 +325,15 @@ blocked while the M9 supply pins stay open. The Liberty check times each
 model at SS and FF under the hand-off constraints and compares the worst
 setup and hold slack of every north and west port with the flat extracted
 layout, within 2 ps, and holds the clock-tree paths to the earliest and
-latest clock sinks. On the release 1.3 layout the largest difference was
-1.0 ps at SS and 0.5 ps at FF, and the clock-tree paths ran from 301.4 to
-397.9 ps at SS and from 163.5 to 252.8 ps at FF (0.8 ps, 0.4 ps, 283.4 to
-374.4 ps and 155.6 to 237.0 ps on the release 1.2 layout). The model
-leaves out the clock-tree credit that a port path shares with its
-reference register inside the block, so it reads the outputs 13.1 to
-46.2 ps (SS) and 7.2 to 26.7 ps (FF) more pessimistic than flat timing
-does (12.0 to 43.0 ps and 6.6 to 23.5 ps in release 1.2, 12 to 53 ps and
+latest clock sinks. On the release 2.0 layout, timed at 833 ps, the
+largest difference was 0.8 ps at SS and 0.4 ps at FF, and the clock-tree
+paths ran from 269.2 to 357.9 ps at SS and from 145.9 to 237.6 ps at FF
+(1.0 ps, 0.5 ps, 301.4 to 397.9 ps and 163.5 to 252.8 ps on the release 1.3
+layout). The model leaves out the clock-tree credit that a port path
+shares with its reference register inside the block, so it reads the
+outputs 12.6 to 31.9 ps (SS) and 7.2 to 17.4 ps (FF) more pessimistic than
+flat timing does (13.1 to 46.2 ps and 7.2 to 26.7 ps in release 1.3,
+12.0 to 43.0 ps and 6.6 to 23.5 ps in release 1.2, 12 to 53 ps and
 7 to 28 ps as documented for release 1.1). In release 1.0 the credit was 14 to
 21 ps and 8 to 12 ps, and the clock gate copies of release 1.1 changed the
 tree that the output registers share with the reference register. The
@@ -344,13 +364,37 @@ block.
   (README, Status).
 
 
-11 Release 1.3 for the integrator
+11 Release 2.0 for the integrator
+=================================
+
+- The functional clock is 833 ps (1.2 GHz) in ``wdp_func.sdc``, with the
+  same uncertainty, derates and port budgets (375 ps north, 470 ps west,
+  from the mean register arrival). The shift clock stays at 10 ns.
+- The block LEF is byte for byte that of releases 1.1 to 1.3 (sha256
+  d8c3faaf...): the same outline, pins, pin order and supply straps.
+- The netlist, timing views (SS, TT, FF), SPEF, GDS and spare list are new,
+  from a new synthesis and layout at 833 ps, and must be taken together
+  (run record Releases, section 1). The Liberty views are timed at 833 ps
+  and serve 937 ps as well (section 4).
+- The macro clock insertion is unchanged for the chip: the register files'
+  pins stand 54.9 to 62.0 ps ahead of the mean register arrival at SS, and
+  the PHY's internal clock 0.6 ps from it. The mean register arrival is
+  347.3 ps at SS and 196.6 ps at FF (section 4), 31 ps earlier than in
+  release 1.3, so the chip's tree must be balanced again to it.
+- Power at the workload is 146.0 mW at 833 ps and 140.1 mW at 937 ps on
+  the same layout (139.9 mW for release 1.3), and the static drop on the
+  worse rail is 2.13% (section 7). The cell area is 9,321.2 um2 (9,308.6 um2).
+- The netlist keeps the smallest drive strengths of the kit (the ``xp``
+  and ``x1p`` cells), as in release 1.3.
+
+
+12 Release 1.3 for the integrator
 =================================
 
 - The block LEF is byte for byte that of releases 1.1 and 1.2 (sha256
   d8c3faaf...): the same outline, pins, pin order and supply straps.
 - The netlist, timing views (SS, TT, FF), SPEF, GDS and spare list are new
-  and must be taken together (runs record Releases, section 4).
+  and must be taken together (run record Releases, section 2).
 - Each register file's ``rclk`` and ``wclk`` now pass a clock gate (ICGx4)
   driven by the port's enable, with ``scan_en`` as test enable, so an idle
   file sees no clock edge. The macro clock insertion is unchanged for the

@@ -11,10 +11,11 @@ Heinola-WDP
 ========
 
 Heinola-WDP (top module ``wdp``) is the write and read data path between the
-scheduler of an LPDDR5X-8533 memory controller and the DFI data-path macros of
+scheduler of an LPDDR5X memory controller and the DFI data-path macros of
 the PHY. It serves two x16 channels, which are identical and independent, and
-runs on one clock ``clk`` of 1.067 GHz (937 ps). The ports are sampled and
-driven at the rising edge of ``clk``.
+runs on one clock ``clk`` of up to 1.2 GHz (833 ps) for the LPDDR5X-9600
+grade, or of 1.067 GHz (937 ps) for LPDDR5X-8533, cycle for cycle alike.
+The ports are sampled and driven at the rising edge of ``clk``.
 
 In each channel, a write burst arrives from the scheduler with a (72,64)
 SEC-DED code on each 64-bit word and a 32-bit byte mask. It is checked,

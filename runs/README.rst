@@ -62,6 +62,13 @@ ECO spares 2           ECO on extraction     -485.3    --        +75.0      --  
 1.3 trial t16          finish, extracted     -7.1      --        +11.4      39 edges        0 router   9,242
 1.3 trial t17          finish, extracted     +25.4     --        +11.0      47 edges        0 router   9,308
 1.3 recovered          sign-off, full        +46.1     0         +11.0      --              0          9,309
+2.0 baseline, 833 ps   detailed placement    -198.4    -3,776.7  +4.1       --              --         8,916
+2.0 baseline, 833 ps   global route          +23.5     0         +10.5      50 edges        --         9,504
+2.0 baseline, 833 ps   finish, extracted     -110.9    -110.9    +11.1      --              0 router   9,492
+2.0 baseline, 833 ps   sign-off, timing      -106.1    -106.1    +10.7      --              --         --
+2.0 cells held         sign-off, timing      -1.4      -1.4      +10.7      --              --         --
+2.0 final, 833 ps      finish, extracted     +27.4     0         +10.0      --              0 router   9,488
+2.0 final, 833 ps      sign-off, full        +25.7     0         +9.8       --              0          9,321
 =====================  ====================  ========  ========  =========  ==============  =========  ==========
 
 The ECO rows on extraction give the worst setup and hold slack at the six
@@ -92,6 +99,13 @@ record) found the smaller gates, and the recovered layout, built from
 commit 5b56307 in the main build folder, is the layout of release 1.3.
 The t14 router markers were cleared by the finish stage's new round
 (the row gives them before it).
+The rows of release 2.0 (22 December 2026, main build folder) are
+recorded in ``speed_grade.rst``: the baseline is the release 1.3 flow with
+the 833 ps clock (commit cddb956 without its finish-stage change), the
+second row holds every placed cell in the finish stage's hold repairs, and
+the final layout adds the repair's padding limit (commit cddb956). The
+sign-off timing rows ran only the timing checks. The flow's area rows
+include tap and tie cells, which sign-off leaves out.
 
 2 Records
 =========
@@ -101,7 +115,8 @@ of the first full pass in ``first_full_pass.rst``, the closure of the macro
 clocks, cell growth, spare cells and the three-cycle issue test in
 ``closure.rst``, the clock gate copies and the setup margin in
 ``clock_gates.rst``, the power and area recovery of release 1.3 in
-``recovery.rst``, and the releases in ``release.rst``. The survivors of
+``recovery.rst``, the 833 ps speed grade of release 2.0 in
+``speed_grade.rst``, and the releases in ``release.rst``. The survivors of
 the mutant draw with seed 1221 and the bench parts that catch them are
 recorded in ``mutants.rst``.
 
@@ -163,7 +178,9 @@ twice: first with the candidate's (``make signoff SIGNOFF_ARGS=--record``
 on the build of commit 99004ee, committed in f00e520), then with the
 recovered layout's (the same command on the build of commit 5b56307, 22
 December 2026; run record Release 1.3, power and area recovery,
-section 4). The rows of ``wdp-eco`` stay as release 1.2's
+section 4). Release 2.0 replaced them with those of its 833 ps layout
+(the same command on the build of commit 0e24b0f, 22 December 2026; run
+record Release 2.0, section 3). The rows of ``wdp-eco`` stay as release 1.2's
 figures; the configuration that compared them left the mainline with the
 ECO path.
 

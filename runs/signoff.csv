@@ -4,19 +4,19 @@ wdp,bench_ingress_bursts_per_cycle,1
 wdp,bench_mixed_ingress_bursts_per_cycle,0.883
 wdp,bench_read_latency_cycles,5
 wdp,bench_write_latency_cycles,5
-wdp,cell_area_um2,9308.59
-wdp,cell_power_mw,17.0818
+wdp,cell_area_um2,9321.24
+wdp,cell_power_mw,19.1611
 wdp,core_area_um2,31337.5
 wdp,die_area_um2,32131.9
 wdp,excepted_endpoints,0
 wdp,exceptions,2
-wdp,hold_slack_ns,0.01095
-wdp,period_ns,0.937
-wdp,power_mw,139.936
-wdp,setup_slack_ns,0.046108
-wdp,synth_cells,50802
+wdp,hold_slack_ns,0.009805
+wdp,period_ns,0.833
+wdp,power_mw,145.976
+wdp,setup_slack_ns,0.025693
+wdp,synth_cells,52201
 wdp,timed_endpoints,64282
-wdp,wire_length_um,565667
+wdp,wire_length_um,568868
 wdp-eco,bench_drain_bursts_per_cycle,0.5
 wdp-eco,bench_ingress_bursts_per_cycle,1
 wdp-eco,bench_mixed_ingress_bursts_per_cycle,0.883

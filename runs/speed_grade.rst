@@ -278,7 +278,46 @@ draws about 140.1 mW at 937 ps with the locked 88 mW, of which 17.3 mW in
 the standard cells (sequential 7.78, combinational 4.39, clock 5.15 mW),
 against 139.9 and 17.1 mW for the release 1.3 layout.
 
-3.4 Pictures
+3.4 The RTL check's note
+------------------------
+
+Sign-off's RTL check compares the final netlist with the RTL. On the
+release 2.0 layout it passed with the note that 1,317 of 47,543 compare
+points rest on 20,000 random cycles (1,319 on release 1.3). The points are
+the registers behind the ECC parity trees: the ingress syndromes, the
+transcode's ``corrected_q`` and the merge's ``new_fixed_q``, the merge's
+check bits and eight ``uncorrectable_fixed_q`` bits, the read return's
+ECC and syndrome registers, the DMI registers and ten event registers.
+
+No change brought the note. The check was run again on the final layouts
+rebuilt from the commits of releases 1.0 (0511f82: 1,317 of 47,507), 1.1
+and 1.2 (7a918bb: 1,326), and on the commits before the register-file
+clock gates (10f2834: 1,322) and before the smallest gates (4b434dd:
+1,318), each in a scratch clone. The release records had quoted the
+check's line without its notes.
+
+Synthesis builds each parity tree in its own order, so the final netlist
+has few internal points that match the RTL's, and the check's two bounded
+proof passes leave these points open. The second pass ran out of time on
+the release 1.3 netlist; run without a time limit on the same problem, it
+took 177 s and still left 394 points. A synthesis mode that keeps the
+netlist close to the RTL's structure (``tools/README.rst``, section 3)
+left 84 points open, but it took 130 um2 more at synthesis and the layout lost
+57 ps of setup on the layout tool's timer at 937 ps (9,445.5 um2), so it
+was not kept. Barring the full-adder cells changed nothing (1,320). The
+note therefore stays, with this cause.
+
+The equivalence proof in CI (``make equiv``, on the placed netlist) decides
+these registers' function but not each register's next state: it leaves
+the registers free and proves every output and every register-file and
+PHY pin that they feed, with no point left open (exit 0 on the release 2.0
+placed netlist in CI). It proves the placed netlist, before the clock gate
+copies, tree and repair. The final netlist is tied to the RTL by
+sign-off's own equivalence check (final against synthesis, 14,496 of
+14,496 registers) and ``make equiv-synth`` (synthesis against the RTL,
+exit 0 on the release 2.0 synthesis), which CI does not run.
+
+3.5 Pictures
 ------------
 
 The pictures show the final layout, with its register files, PHY macros
@@ -306,3 +345,5 @@ area recovery, section 4.
   out. The power at 937 ps is the layout tool's report with sign-off's
   workload activity, not a sign-off figure.
 - The standard-cell power goal is met with 0.84 mW to spare.
+- The RTL check leaves 1,317 compare points to random cycles (section
+  3.4).

@@ -1,17 +1,138 @@
 # Heinola-WDP
 
 Heinola-WDP is the link-ECC write and read data path of a two-channel
-LPDDR5X-8533 memory controller, implemented flat in ASAP7 at 1.067 GHz
-(937 ps). Each channel checks and corrects (72,64) SEC-DED write bursts from
-the scheduler, queues 128 of them in five 128x64 register files, completes
-masked writes by a merge with the old burst held in four 64x64 register
-files, and sends each issued burst to its PHY DFI data-path macro with a
-(136,128) link code per byte lane on DMI. Read bursts come back link-checked,
-corrected and folded into the fabric code. The block has 47,183 cells at
-synthesis, 18 SRAMs and two PHY black boxes, one clock and a 32-bit register
-port.
+LPDDR5X memory controller, implemented flat in ASAP7 at 1.2 GHz (833 ps)
+for the LPDDR5X-9600 grade since release 2.0; the same views serve the
+LPDDR5X-8533 grade at 1.067 GHz (937 ps). Each channel checks and corrects
+(72,64) SEC-DED write bursts from the scheduler, queues 128 of them in five
+128x64 register files, completes masked writes by a merge with the old
+burst held in four 64x64 register files, and sends each issued burst to its
+PHY DFI data-path macro with a (136,128) link code per byte lane on DMI.
+Read bursts come back link-checked, corrected and folded into the fabric
+code. The block has 52,201 cells at synthesis and 60,762 placed (release
+2.0, recorded sign-off run), 18 SRAMs and two PHY black boxes, one clock
+and a 32-bit register port.
 
-## Release 1.3
+![Release 2.0 layout: register files, PHY macros on the south edge, clock wires](runs/speed_grade.png)
+
+## Release 2.0
+
+Release 2.0 closes the release 1.3 function, pins, outline and bench at
+833 ps, with the same uncertainty, derates and port budgets. The RTL is
+unchanged. Synthesis and repair at the new clock closed every path that the
+release 1.3 layout would have failed; the one miss of the unchanged flow
+came from the hold repair on the routed layout, which made a port path's
+buffer a delay cell, and that repair now only adds delay cells where hold
+misses its margin (`runs/speed_grade.rst`, sections 1 and 2).
+
+The figures below come from `make signoff SIGNOFF_ARGS=--record` on the
+build of commit 0e24b0f (`runs/signoff.csv`, `runs/speed_grade.rst`,
+section 3), which ended SIGNOFF PASS with 29 checks passed and every own
+check passed; release 1.3's come from its recorded run.
+
+| Figure | Goal | Release 1.3 (937 ps) | Release 2.0 (833 ps) |
+|---|---|---|---|
+| Period in `func` | at most 833 ps | 937 ps | 833 ps |
+| Setup slack at SS | at least 0 | +46.1 ps | +25.7 ps |
+| Hold slack at SS and FF | at least 0 | +11.0 ps | +9.8 ps |
+| Power at the workload (`power_mw`) | at most 150 mW | 139.9 mW | 146.0 mW |
+| Standard cells (`power_mw - macro_power_mw`) | at most 20.0 mW | 17.1 mW | 19.2 mW |
+| Cell area (`cell_area_um2`) | at most 9,600 um2 | 9,308.6 um2 | 9,321.2 um2 |
+
+The same layout draws 140.1 mW at 937 ps (`make power-periods`). The block
+LEF is byte for byte that of release 1.3; the netlist, timing views, SPEF
+and GDS are new (Integration Notes, section 11). The release run of the
+tagged commit is recorded in `runs/release.rst`, section 1.
+
+## Targets and results
+
+The table holds each target of the specification against the measured
+figure of the release 2.0 layout, from the recorded sign-off run of the
+build of commit 0e24b0f (`runs/signoff.csv`, `runs/speed_grade.rst`,
+section 3) and the project's own checks on that layout. Figures that rest
+on the typical-only register-file views (their timing, power and IR drop)
+are estimates.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Clock | 937 ps (1.067 GHz), scan shift 10 ns; 833 ps (1.2 GHz) from release 2.0 | met at 833 ps in `func` and at 10 ns in `shift` |
+| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | at least 0 | +25.7 ps (`func`, 833 ps) |
+| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +21.4 ps SS, +17.4 ps TT, +9.8 ps FF |
+| Write issue to first DFI beat | at most 5 cycles | 5 |
+| Macro read data to scheduler port | at most 6 cycles | 5 |
+| Ingress per channel | 1 burst a cycle | 1.000 (unmasked stream; 0.883 with 12% masked writes) |
+| Drain per channel | 1 burst every 2 cycles | 0.500 |
+| Static IR drop per rail, with macro and SRAM currents | at most 3% (21 mV) | 2.13% (14.9 mV) on the worse rail |
+| SLVT share | at most 25% of cells | 2.3% (own design-figures check) |
+| Signal layers, supply layers | M1 to M7, M8 and M9 | as specified |
+| Die area | at most 32,132 um2 | 32,132 um2 (230.634 x 139.320 um) |
+| Cells | about 50,000 (limit 100,000) | 52,201 at synthesis, 60,762 placed with scan, tree, repair and spares |
+| North pins | 1,300, wide buses byte-interleaved | 1,300, 1,216 wide pins in order |
+| DRC (no class beyond a stock block's), LVS | clean | 0 judged markers on 68 of 336 windows, LVS pass |
+| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 30 of 30 mutants and 20 of 20 control mutants in the recorded run (an earlier draw on this RTL: 28 of 30 and 18 of 20, four enables held on, `runs/recovery.rst` 2.2) |
+
+## Status and open items
+
+The RTL was frozen at commit aed42b8 and changed after the freeze for a
+failing test, for the release 1.2 check (folded into `rtl/` in release
+1.3) and for the clock gating of release 1.3 (`runs/README.rst`, section
+3). Release 2.0 changed no RTL. The items below stay open or are known
+limits.
+
+- The RTL check of the release 2.0 layout proved all but 1,317 of 47,543
+  compare points; those, behind the ECC parity trees, rest on 20,000
+  random cycles, as its note says. The note has stood since release 1.0:
+  synthesis orders each parity tree its own way and the check's bounded
+  proof passes leave them open. CI's equivalence proof of the placed
+  netlist decides their function at every output and macro pin, not
+  register by register (`runs/speed_grade.rst`, section 3.4).
+- Four mutants that hold a clock gate's enable on survive the earlier draw
+  on the release 1.3 RTL; they change only power, which no functional
+  bench sees (`runs/recovery.rst`, section 2.2).
+
+- The (72,64) and (136,128) check matrices and the burst-to-lane mapping
+  are the project's own. The scheduler's specification and the LPDDR5X
+  device datasheet, which must confirm them, are not available
+  (`signoff/pending`, Interface Specification section 5.5).
+- At 833 ps the worst setup ends are the read tracker's paths from
+  `chC_rdcmd_valid` (+25.7 ps). The merge's SEC-DED decisions (+41.0 ps)
+  still part from their launch registers below a common leaf buffer, which
+  costs them about 17 ps; a clock branch of their own was not tried
+  (`runs/speed_grade.rst`, section 2.2).
+- The standard-cell power goal of release 2.0 is met with 0.84 mW to
+  spare, and power rests on the typical-only register-file views.
+- Hold cells on input ports (151.1 um2 in release 2.0, 225 um2 before the
+  delay cells) stay: the minimum input delay of 0 ps against the mean
+  register arrival holds them, and earlier input-register clocks failed
+  (`runs/recovery.rst`, section 2.3).
+- The DRC deck ran on 68 of the die's 336 windows (0 judged markers), and
+  LVS and DRC take the register files and PHY macros as black boxes at
+  their LEF pins.
+- The PHY's internal clock stands 43.3 ps from the mean register arrival at
+  FF, because the macro's 90 ps does not scale with the tree (reported; the
+  fast-corner hold check passes).
+- The block's Liberty models leave out the clock-tree credit that an output
+  path shares with its reference register, so they read outputs 13 to 32 ps
+  (SS) more pessimistic than flat timing (Integration Notes, section 9).
+- Mutant 22 of the draw with seed 1221 (the queue's reset of
+  `event_merge_state` lost) survives. It shows only after a reset pulse of
+  one cycle, and the specification asks for four (`runs/mutants.rst`).
+  The bench never saturates the RD_CE, RD_UE, MRG_UE and MRG_POISON
+  counters.
+- The ECO's first-error log check after a failing merge accepts any of the
+  three events that meet there, whose order the specification leaves free
+  (`runs/eco.rst`, section 2).
+- Known limits of the design, listed in the Design Plan section 11.3 and
+  the Interface Specification: a poisoned word loses its poison at the
+  drain; a merge fails as a whole when one lane of the old burst is
+  uncorrectable; the (136,128) code corrects single errors only and
+  miscorrects most double errors in a lane. Release 1.1 does not flag a
+  write sent in the cycle before a failing merge's `chC_merge_valid`;
+  release 1.2 does.
+
+## Earlier releases
+
+### Release 1.3
 
 Release 1.3 builds the release 1.2 function again with less power and
 area, at the same clock, outline, pins and bench. The release 1.2 patches
@@ -27,8 +148,8 @@ NAND2, a NOR2 and an inverter. The measures, the trials and their gains
 are recorded in `runs/recovery.rst`.
 
 The figures below come from the sign-off run of the final layout, built
-from commit 5b56307 with `--record` (`runs/signoff.csv`,
-`runs/recovery.rst`, section 4); release 1.2's come from its recorded run.
+from commit 5b56307 with `--record` (`runs/recovery.rst`, section 4);
+release 1.2's come from its recorded run.
 
 | Figure | Goal | Release 1.2 | Release 1.3 |
 |---|---|---|---|
@@ -42,7 +163,7 @@ That run ended SIGNOFF PASS (29 checks passed), and every own check and
 hand-off check passed. A first release 1.3 candidate (commit a6c98b3, layout
 of commit 99004ee) missed the area goal with 9,677.5 um2 after three
 attempts, and its release run failed on that goal alone (`runs/release.rst`,
-section 4); the smaller gates met it (`runs/recovery.rst`, sections 2.9
+section 3); the smaller gates met it (`runs/recovery.rst`, sections 2.9
 and 3). The block LEF is byte for byte that of release 1.2; the netlist,
 timing views, SPEF and GDS are new (Integration Notes, section 11).
 
@@ -50,13 +171,13 @@ Release 1.3 is the commit tagged `v1.3` (ddb6a36). Its release run, `make
 signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit (24.6
 minutes from an empty build folder), ended SIGNOFF PASS with 30 checks
 passed, every own check passed, and all 15 hand-off views equal to those
-of the recorded build byte for byte (`runs/release.rst`, section 5).
+of the recorded build byte for byte (`runs/release.rst`, section 2).
 
 A checkout of `v1.2` still builds both of its layouts, but its lock check
 now fails there: the lock holds the release 1.2 bench in `tb/`, and that
 checkout keeps it as a patch in `eco/`.
 
-## Release 1.2
+### Release 1.2
 
 Release 1.2 (tag `v1.2`, rebuilt from that tag) adds a protocol check as
 an ECO on the signed-off layout of release 1.1. A merge is now in flight until its `chC_merge_valid` pulse, so
@@ -78,9 +199,9 @@ views are new, and setup slack went from +56.5 to +54.2 ps. The ECO, its
 trials and its checks are recorded in `runs/eco.rst`. Release 1.2 is the
 commit tagged `v1.2`; its release run, `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of that commit, is recorded in
-`runs/release.rst` (section 1), added after the tag.
+`runs/release.rst` (section 4), added after the tag.
 
-## Release 1.1
+### Release 1.1
 
 Release 1.1 is the commit tagged `v1.1`. Its layout is the one that
 `make signoff` built from a clean checkout of commit 8f01b3d, where the full
@@ -88,13 +209,8 @@ sign-off gave SIGNOFF PASS (29 checks passed, the rest not applicable) and
 every one of the project's own checks passed; that run wrote
 `runs/signoff.csv`, and the figures below come from it. The release run of
 `make signoff SIGNOFF_ARGS=--release` on a clean checkout of the tagged
-commit is recorded in `runs/release.rst`, added after the tag. The pictures
-show the release layout: the 18 register files, the two PHY macros on the
-south edge and the clock wires, and the placement density.
-
-| Macros and clock wires | Placement density |
-|---|---|
-| ![Release layout, clock wires](runs/release.png) | ![Release layout, placement density](runs/release_density.png) |
+commit is recorded in `runs/release.rst`, added after the tag. The pictures of
+that layout are in `runs/` (`release.png`, `release_density.png`).
 
 Release 1.1 changes the clock structure of release 1.0 (tag `v1.0`). Each
 clock gate with more than 24 registers is copied beside its registers
@@ -119,84 +235,6 @@ paths still part from their capture clock near the root of the tree
 (`runs/clock_gates.rst`, section 7); DRC ran on part of the die and takes
 the macros as black boxes.
 
-## Targets and results
-
-The table holds each target of the specification against the measured
-figure of the release 1.3 layout, from the sign-off run of the build of
-commit 5b56307 with `--record` (`runs/signoff.csv`, `runs/recovery.rst`,
-section 4) and the project's own checks on that layout. Figures that rest on the typical-only
-register-file views (their timing, power and IR drop) are estimates.
-
-| Target | Specification | Measured |
-|---|---|---|
-| Clock | 937 ps (1.067 GHz), scan shift 10 ns | met in `func` and `shift` |
-| Setup slack, SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | at least 0 | +46.1 ps (`func`; +54.2 ps in release 1.2) |
-| Hold slack, SS and FF, 8 ps uncertainty | at least 0 | +36.4 ps SS, +23.0 ps TT, +11.0 ps FF |
-| Write issue to first DFI beat | at most 5 cycles | 5 |
-| Macro read data to scheduler port | at most 6 cycles | 5 |
-| Ingress per channel | 1 burst a cycle | 1.000 (unmasked stream; 0.883 with 12% masked writes) |
-| Drain per channel | 1 burst every 2 cycles | 0.500 |
-| Static IR drop per rail, with macro and SRAM currents | at most 3% (21 mV) | 2.12% (14.8 mV) on the worse rail |
-| SLVT share | at most 25% of cells | within the limit (own design-figures check) |
-| Signal layers, supply layers | M1 to M7, M8 and M9 | as specified |
-| Die area | at most 32,132 um2 | 32,132 um2 (230.634 x 139.320 um) |
-| Cells | about 50,000 (limit 100,000) | 50,802 at synthesis, 60,735 placed with scan, tree, repair and spares |
-| North pins | 1,300, wide buses byte-interleaved | 1,300, 1,216 wide pins in order |
-| DRC (no class beyond a stock block's), LVS | clean | 0 judged markers on 68 of 336 windows, LVS pass |
-| Coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; 100% of mutants and control mutants in the recorded run (an earlier draw on this RTL: 28 of 30 and 18 of 20, four enables held on, `runs/recovery.rst` 2.2) |
-
-## Status and open items
-
-The RTL was frozen at commit aed42b8 and changed after the freeze for a
-failing test, for the release 1.2 check (folded into `rtl/` in release
-1.3) and for the clock gating of release 1.3 (`runs/README.rst`, section
-3). The items below stay open or are known limits.
-
-- The RTL check of the release 1.3 layout proved all but 1,319 of 47,543
-  compare points; those rest on 20,000 random cycles, as its note says
-  (`runs/recovery.rst`, section 4).
-- Four mutants that hold a clock gate's enable on survive the earlier draw
-  on the release 1.3 RTL; they change only power, which no functional
-  bench sees (`runs/recovery.rst`, section 2.2).
-
-- The (72,64) and (136,128) check matrices and the burst-to-lane mapping
-  are the project's own. The scheduler's specification and the LPDDR5X
-  device datasheet, which must confirm them, are not available
-  (`signoff/pending`, Interface Specification section 5.5).
-- The worst setup paths (the SEC-DED decisions of the merge) take their
-  launch registers from the whole unit and part from the capture register
-  near the root of the tree, so the derates on the rest cost them about
-  57 ps; the clock gate copies do not reach that (`runs/clock_gates.rst`,
-  section 7).
-- Hold cells on input ports (143.1 um2 in release 1.3, 225 um2 before the
-  delay cells) stay: the minimum input delay of 0 ps against the mean
-  register arrival holds them, and earlier input-register clocks failed
-  (`runs/recovery.rst`, section 2.3).
-- The DRC deck ran on 68 of the die's 336 windows (0 judged markers), and
-  LVS and DRC take the register files and PHY macros as black boxes at
-  their LEF pins.
-- The PHY's internal clock stands 41.9 ps from the mean register arrival at
-  FF, because the macro's 90 ps does not scale with the tree (reported; the
-  fast-corner hold check passes).
-- The block's Liberty models leave out the clock-tree credit that an output
-  path shares with its reference register, so they read outputs 13 to 46 ps
-  (SS) more pessimistic than flat timing (Integration Notes, section 9).
-- Mutant 22 of the draw with seed 1221 (the queue's reset of
-  `event_merge_state` lost) survives. It shows only after a reset pulse of
-  one cycle, and the specification asks for four (`runs/mutants.rst`).
-  The bench never saturates the RD_CE, RD_UE, MRG_UE and MRG_POISON
-  counters.
-- The ECO's first-error log check after a failing merge accepts any of the
-  three events that meet there, whose order the specification leaves free
-  (`runs/eco.rst`, section 2).
-- Known limits of the design, listed in the Design Plan section 11.3 and
-  the Interface Specification: a poisoned word loses its poison at the
-  drain; a merge fails as a whole when one lane of the old burst is
-  uncorrectable; the (136,128) code corrects single errors only and
-  miscorrects most double errors in a lane. Release 1.1 does not flag a
-  write sent in the cycle before a failing merge's `chC_merge_valid`;
-  release 1.2 does.
-
 ## Layout of the repository
 
 | Folder | Contents |
@@ -209,8 +247,8 @@ failing test, for the release 1.2 check (folded into `rtl/` in release
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | layout settings and hooks (floorplan, macros, pins, power grid, scan, ties, clock tree, spares, routing, views) |
 | `scripts/` | pin order, floorplan and hand-off checks, cell classes, the project's own sign-off checks |
-| `signoff/` | the sign-off configuration (`wdp.toml`, with the release 1.3 goals), locked limits and the list of open items |
-| `release/` | the released block LEF (unchanged since release 1.1), Liberty models and spare list of release 1.3 |
+| `signoff/` | the sign-off configuration (`wdp.toml`, with the release 2.0 goals), locked limits and the list of open items |
+| `release/` | the released block LEF (unchanged since release 1.1), Liberty models and spare list of release 2.0 |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names a tool: synthesis script, make include, equivalence driver, versions |
 
@@ -226,7 +264,8 @@ is a required tool: only its verdict SIGNOFF PASS signs the block off.
 | `make signoff` | builds the layout from a clean checkout to GDS, writes the hand-off views, and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) |
 | `make gate-enables`, `make final-picture` | the register-file clock gates' enable slack at SS at each gate's own clock arrival, and pictures of the final layout |
 | `make handoff`, `make handoff-checks` | the hand-off views and manifest under `build/handoff/`, and their checks against the layout |
-| `make cell-classes`, `make path-clocks` | cells by class at each stage, and the clocks of the worst paths |
+| `make cell-classes`, `make path-clocks`, `make class-paths` | cells by class at each stage, the clocks of the worst paths, and the worst path of each path class |
+| `make power-periods` | workload power of the final layout at 833 and 937 ps, from the activity of the last sign-off run |
 
 `build/` is a link to a folder under `/var/cache`, made by hand on a
 development machine and by `.ci/run` in CI.

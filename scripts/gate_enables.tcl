@@ -2,19 +2,7 @@
 #  gate_enables.tcl   Enable setup of the register-file clock gates
 # ============================================================================
 
-foreach lib $::env(PATHS_LIBS) {
-    read_liberty $lib
-}
-read_db $::env(PATHS_DB)
-source $::env(PATHS_LAYER_RC)
-
-# Functional mode on the extracted layout, budgets from the built tree
-set ::env(SCAN_EN) 0
-read_spef $::env(PATHS_SPEF)
-set ::clock_tree_built 1
-read_sdc $::env(PATHS_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(PATHS_SPEF)
+source [file join [file dirname [info script]] extracted_layout.tcl]
 
 # ----------------------------------------------------------------------------
 #  Gates

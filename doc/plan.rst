@@ -463,6 +463,13 @@ Hold is checked at SS and FF with 8 ps uncertainty. The macro's 25 ps hold
 falls 65 ps before the register clock, and the SRAM hold of 55 ps is
 cancelled by the early SRAM clock, so neither needs hold buffers.
 
+Neither macro clock aim depends on the period, so both stay at 833 ps. The
+PHY's lead is its internal insertion, and the register files' lead covers
+their derated hold, which the shorter cycle does not change. At 833 ps the
+register file inputs keep about 90 ps of setup slack and the DFI write
+inputs over 340 ps on the release 2.0 layout (run record Release 2.0,
+section 2.2).
+
 The north input budget keeps each port register within about 40 um of its
 pin. The transit stages of ingress and read return give the 100 to 120 um
 between the north band and the macro rows a full register-to-register
@@ -565,6 +572,26 @@ ceiling at twice the estimate, because synthesis settings alone move the
 count by half; the estimate of about 50,000 is the figure that the measured
 counts here and in the run records are set against. The layout's own count, with scan, clock tree and repair
 buffers, is kept in the run records.
+
+10.5 Sizes at 833 ps
+--------------------
+
+Release 2.0 synthesizes the same RTL for 833 ps. The sizes below are those
+of the release 2.0 synthesis and its final layout (run record Release 2.0,
+sections 1.2 and 3), against release 1.3 at 937 ps. The outline and the
+starting utilization stay, because the shorter clock cost repair no more
+area than the longer one did.
+
+=================================  ============  ============
+Size                               937 ps (1.3)  833 ps (2.0)
+=================================  ============  ============
+Cells at synthesis                 50,802        52,201
+Cells placed, with scan and tree   60,735        60,762
+Registers                          14,460        14,460
+Cell area after layout (um2)       9,308.6       9,321.2
+SLVT share of cells                2.5%          2.3%
+=================================  ============  ============
+
 
 11 Protocol models
 ==================

@@ -2,6 +2,79 @@
 Releases
 ========
 
+1 Release 2.0
+=============
+
+Release 2.0 is the commit tagged ``v2.0`` (commit 174ba09), the 833 ps
+layout. ``make signoff SIGNOFF_ARGS=--release`` was run once in a fresh
+clone of that commit, beside the lock folder, with an empty build folder,
+on 23 December 2026 (8 layout threads, sign-off ``-j 8``). It synthesized
+the RTL at 833 ps, built the layout to GDS and the hand-off views, and ran
+the sign-off and the project's own checks in 1,750 s (29.2 minutes) of
+wall time. The verdict is SIGNOFF PASS under the release bars, and every
+own check passed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 4 s
+   PASS  rtl          7 of 7 items passed, 405 s
+   PASS  power        3 of 3 items passed, 470 s
+   PASS  drc          3 of 3 items passed, 981 s
+   PASS  mutants      2 of 2 items passed, 1027 s
+   PASS  sdc          20 of 20 items passed, 1528 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        9 of 9 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... synth_cells=52201 cell_area_um2=9321.2 power_mw=145.98
+   period_ns=0.833 setup_slack_ns=0.025693 hold_slack_ns=0.009805 cell_power_mw=19.161
+   SIGNOFF PASS wdp: 30 passed; not applicable: frozen, antenna, levels, faults
+   ...
+   design_figures: all figures within their limits on .../6_final.def
+   own checks: all passed
+
+The goals of release 2.0 passed (period 0.833 ns, power 146.0 mW against
+150, standard cells 19.16 mW against 20.0, cell area 9,321.2 um2 against
+9,600), the rebuilt check held ``release/`` and the PHY views to the views
+just built, and the record check held the run's figures to
+``runs/signoff.csv`` (20 of 20). Four checks did not apply: ``frozen``
+(the configuration freezes nothing), ``antenna`` (the kit has no antenna
+rules), ``levels`` (no macro is a hardened block) and ``faults`` (no fault
+is planted). The RTL check's note says that 1,317 of 47,543 compare points
+rest on 20,000 random cycles (run record Release 2.0, section 3.4). The
+DRC deck ran on 68 of the die's 336 windows and took the register files
+and PHY macros as black boxes at their LEF pins. ``make handoff-checks``
+in the same clone afterwards passed (``check_lef``, and ``check_liberty``
+flat and model at SS and FF, at 833 ps).
+
+The layout is the recorded one: its final DEF equals that of the build of
+commit 0e24b0f byte for byte (6_final.odb sha256 405a6dec...,
+6_final.def 9fd9dab0...), and so does each of the 15 hand-off views. The
+block LEF (d8c3faaf...) is the file of releases 1.1 to 1.3. The manifest
+of the run:
+
+=====================  =========  ================================================================
+File                   Bytes      SHA-256
+=====================  =========  ================================================================
+``phy_dfi_dp.lef``     94021      af83efdf0830a3cb3c28e9ac31206013553823200a3211588c509d0d45d8752b
+``phy_dfi_dp_ff.lib``  9477       3e282d949817b3e6c0930dffa7a81a85993d5c7ac014735f42365ad9d0b3b762
+``phy_dfi_dp_ss.lib``  9540       f41357f78750bf6e35200abb3a209f1e6c1d517b910b680ffd10342a246de951
+``phy_dfi_dp_tt.lib``  9517       02e9352982449d4bb9bfd061938d06d8779858631115bccfb89921f170ce65a6
+``pin_order.txt``      35621      44d76db7d08a97abefd351a04b32025da8bf56dda42318793901d5cc78e6b151
+``spare_cells.txt``    46115      061434defd21da64e210c99e1b8f3fd3c916854adaa815416485be3c58c3d553
+``wdp.gds``            102678152  bc090fccdf6d994351ab46ebe6118d4751c015346f6a8589063b7503fa4ed362
+``wdp.lef``            323457     d8c3faaf0e3e000e6541b424bc7fa1bd5d3348a1855231869bcddb3a37464f6f
+``wdp.spef``           78686757   bc54324c66bdb95f707e939bcf64186e927d72f8ff65324079478e5e2b403017
+``wdp.v``              13052183   55ed512fa011999e5f2e5d8831ee6055c8fb5d15a97dfb7e3a3dadfcec370e24
+``wdp_ff.lib``         3977702    ae4a1f0b65359ae1c8001d565c1ba8cc79980cbfbf27ffb6245b76935dd12713
+``wdp_func.sdc``       647558     df160cc6c4ad7a8319c1e7ccb08de6f05bf7190bc62a1f1a46b09418a72ee7a8
+``wdp_shift.sdc``      647560     06c18f0a638c8ebde1ded211567eff7e0ca9d32fbf7466437306e74e41688ca9
+``wdp_ss.lib``         3947763    8155ffef8b7e2c4b30147c5591384b582a830059fcca40ede92c2985c353131d
+``wdp_tt.lib``         4018015    6d8006c2ba43b2dee6f4bda76a4261139b19fa43482378381a623d31d502f19d
+=====================  =========  ================================================================
+
+
 2 Release 1.3
 =============
 

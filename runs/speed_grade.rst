@@ -67,10 +67,12 @@ endpoint of 31,482 below 0, and only two below +30 ps:
            fail slew/func/SS: 2 pins over; worst hold14041/A 0.4054 ns (at most
            0.32), rebuffer8950/Y 0.4028 ns (at most 0.32)
 
-By class, the one violation is a north input port path in the ingress:
-five cells (three buffers and two hold cells) from the pin to the port
-register, no clock reconvergence (the launch is the port), and a
-delay cell (``HB2xp67``) driving an 18 fF wire in 231 ps. The merge's
+By class, the one violation is a north input port path in the ingress
+(path group ``clk``): five cells (three buffers and two hold cells) from
+the pin to the port register, no clock reconvergence (the launch is the
+port), the port register clocked 53 ps ahead of the mean register arrival
+that the budget counts from (layout tool's report), and a delay cell
+(``HB2xp67``) driving an 18 fF wire in 231 ps. The merge's
 decisions ended at +41.0 ps, the register port at +34.8 ps and the
 transcode at +46.7 ps.
 

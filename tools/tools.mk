@@ -17,6 +17,11 @@ PICTURE_RUN   = QT_QPA_PLATFORM=offscreen $(shell command -v openroad) -exit -no
 # mean arrival.
 LAYOUT_CTS_ARGS = -max_skew 30
 
+# The finish stage's hold repair pads ends that already meet its margin
+# unless told not to; that padding cost a scan input path its setup at
+# 833 ps.
+LAYOUT_ECO_HOLD_ARGS = -hold_missed_only
+
 # ----------------------------------------------------------------------------
 #  Synthesis
 # ----------------------------------------------------------------------------

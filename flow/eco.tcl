@@ -183,9 +183,9 @@ set_case_analysis 0 [get_ports scan_en]
 # held. Resized by hold repair, a port path's setup buffer once became a
 # delay cell on a 18 fF wire, which missed setup by 106 ps at 833 ps once
 # routed. Under the shift constraints the functional paths have a 10 ns
-# clock, so that repair could slow them freely. Ends that meet the margin
-# get no padding: at 833 ps, the padding of scan chain heads took a scan
-# input path 41 ps of setup and missed by 1.4 ps.
+# clock, so that repair could slow them freely. ECO_HOLD_ARGS keeps ends
+# that meet the margin from padding: at 833 ps, the padding of scan chain
+# heads took a scan input path 41 ps of setup and missed by 1.4 ps.
 set held_cells {}
 foreach inst [$block getInsts] {
     if {![$inst isDoNotTouch]} {
@@ -194,10 +194,10 @@ foreach inst [$block getInsts] {
     }
 }
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_size_down -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -verbose {*}$::env(ECO_HOLD_ARGS)
 read_sdc $::env(WDP_SHIFT_SDC)
 annotate_corners
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_size_down -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -verbose {*}$::env(ECO_HOLD_ARGS)
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }

@@ -66,7 +66,7 @@ FLOW_ORFS            = $(MAKE) --no-print-directory -C $(WDP_BUILD) -f $(FLOW_HO
                        WDP_ROOT=$(WDP_ROOT) WDP_BUILD=$(WDP_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
                        NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
                        DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_DONT_USE="$(FLOW_DONT_USE)" \
-                       CTS_ARGS="$(LAYOUT_CTS_ARGS)" \
+                       CTS_ARGS="$(LAYOUT_CTS_ARGS)" ECO_HOLD_ARGS="$(LAYOUT_ECO_HOLD_ARGS)" \
                        -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .PHONY: synth floorplan place cts route final gds pinorder equiv equiv-synth checks-selftest check-floorplan \

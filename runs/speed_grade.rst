@@ -100,7 +100,8 @@ variation, and three of them went on that chain head, where sign-off then
 read +57 ps of hold at FF.
 
 Second fix. The finish stage's hold repairs pad only ends that miss the
-4 ps margin (commit cddb956). They then found no hold violation in either
+4 ps margin (commit cddb956; commits 1d85a04 and 1907b89 moved that option
+of the layout tool into the tool include, with the same final layout). They then found no hold violation in either
 mode and added no cell, and sign-off's slack check read setup +25.7 ps
 and hold +9.8 ps, with 0 of 31,482 setup ends below +20 ps.
 
@@ -193,8 +194,10 @@ block, and the pointer and group-gate enables take 9 cells of it.
 3.1 Sign-off
 ------------
 
-The final layout is built by the flow of commit cddb956; no later commit
-changes an input of the layout (synthesis to GDS on 8 layout threads).
+The final layout is built by the flow of commit cddb956 (synthesis to GDS
+on 8 layout threads). Of the later commits only 1907b89 touches an input
+of the layout, and the finish stage rebuilt with it gave the same final
+DEF and GDS.
 ``make signoff SIGNOFF_ARGS=--record`` on the build of commit 0e24b0f, on
 22 December 2026, gave SIGNOFF PASS with 29 checks passed and wrote
 ``runs/signoff.csv``, and every own check passed (26 minutes 16 seconds):

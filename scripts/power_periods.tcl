@@ -29,7 +29,7 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 if {[array size activity] == 0} {
-    utl::error FLW 990 "no pin activity in $::env(POWER_ACTIVITY)"
+    utl::error FLW 996 "no pin activity in $::env(POWER_ACTIVITY)"
 }
 
 # The file names a pin by its instance and pin joined with a dot. The
@@ -66,6 +66,9 @@ foreach period $::env(POWER_PERIODS_PS) {
     create_clock -name clk -period $period [get_ports clk]
     set_propagated_clock [all_clocks]
     set annotated [annotate activity $workload_period]
+    if {$annotated == 0} {
+        utl::error FLW 997 "no pin of the layout takes an activity from $::env(POWER_ACTIVITY)"
+    }
     puts "power_periods: period $period ps, $annotated of [array size activity] pins annotated"
     report_power
 }

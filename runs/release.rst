@@ -5,12 +5,12 @@ Releases
 1 Release 2.0
 =============
 
-Release 2.0 is the commit tagged ``v2.0`` (commit 174ba09), the 833 ps
+Release 2.0 is the commit tagged ``v2.0`` (commit bac5dc5), the 833 ps
 layout. ``make signoff SIGNOFF_ARGS=--release`` was run once in a fresh
 clone of that commit, beside the lock folder, with an empty build folder,
 on 23 December 2026 (8 layout threads, sign-off ``-j 8``). It synthesized
 the RTL at 833 ps, built the layout to GDS and the hand-off views, and ran
-the sign-off and the project's own checks in 1,750 s (29.2 minutes) of
+the sign-off and the project's own checks in 1,409 s (23.5 minutes) of
 wall time. The verdict is SIGNOFF PASS under the release bars, and every
 own check passed:
 
@@ -18,11 +18,11 @@ own check passed:
 
    PASS  lock         3 of 3 items passed, 0 s
    PASS  rebuilt      9 of 9 items passed, 4 s
-   PASS  rtl          7 of 7 items passed, 405 s
-   PASS  power        3 of 3 items passed, 470 s
-   PASS  drc          3 of 3 items passed, 981 s
-   PASS  mutants      2 of 2 items passed, 1027 s
-   PASS  sdc          20 of 20 items passed, 1528 s
+   PASS  rtl          7 of 7 items passed, 507 s
+   PASS  power        3 of 3 items passed, 906 s
+   PASS  drc          3 of 3 items passed, 960 s
+   PASS  mutants      2 of 2 items passed, 987 s
+   PASS  sdc          20 of 20 items passed, 1231 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        9 of 9 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -73,6 +73,12 @@ File                   Bytes      SHA-256
 ``wdp_ss.lib``         3947763    8155ffef8b7e2c4b30147c5591384b582a830059fcca40ede92c2985c353131d
 ``wdp_tt.lib``         4018015    6d8006c2ba43b2dee6f4bda76a4261139b19fa43482378381a623d31d502f19d
 =====================  =========  ================================================================
+
+The tag first stood on commit 174ba09, whose release run in a fresh clone
+on the same day (1,750 s) also ended SIGNOFF PASS with 30 checks passed,
+the same final DEF and the same 15 views. It was moved because
+``flow/eco.tcl`` named an option of the layout tool, which now comes from
+the tool include (commits 1d85a04 and 1907b89).
 
 
 2 Release 1.3

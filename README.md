@@ -41,8 +41,13 @@ check passed; release 1.3's come from its recorded run.
 
 The same layout draws 140.1 mW at 937 ps (`make power-periods`). The block
 LEF is byte for byte that of release 1.3; the netlist, timing views, SPEF
-and GDS are new (Integration Notes, section 11). The release run of the
-tagged commit is recorded in `runs/release.rst`, section 1.
+and GDS are new (Integration Notes, section 11). Release 2.0 is the commit
+tagged `v2.0` (bac5dc5). Its release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of that commit (23.5 minutes
+from an empty build folder), ended SIGNOFF PASS with 30 checks passed,
+every own check passed, and all 15 hand-off views equal to those of the
+recorded build byte for byte (`runs/release.rst`, section 1, added after
+the tag).
 
 ## Targets and results
 

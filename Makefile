@@ -99,5 +99,5 @@ bench-4state:
 	exit $$status
 
 early: $(FLOW_RESULTS)/3_place.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_CORES) \
-	    --out build/signoff/early
+	signoff run $(LAYOUT_SIGNOFF) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_CORES) \
+	    --out $(LAYOUT_BUILD)/signoff/early

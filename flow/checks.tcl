@@ -78,7 +78,7 @@ foreach query $unmatched {
 
 # The sign-off configuration names the PHY-side ports as analog ports with
 # no timing arcs, and gives the reason there. Only those are let through.
-set stream [open $::env(WDP_ROOT)/signoff/wdp.toml]
+set stream [open $::env(WDP_ROOT)/signoff/wdp_common.toml]
 set signoff_text [read $stream]
 close $stream
 set analog_ports {}

@@ -55,6 +55,14 @@ export LAYER_PARASITICS_FILE         = $(WDP_ROOT)/flow/layer_rc.tcl
 export DIE_AREA                      = 0 0 230.634 139.320
 export CORE_AREA                     = 1.080 1.080 229.554 138.240
 
+# Bars of the floorplan check and the design figures. The core was sized for
+# 52%; the outline is held by the released LEF since release 1.1, and the
+# clock gates of release 1.3 started it at 54.1% and its smaller gates at
+# 52.6%, so the window is 50 to 56%. The die area is the locked outline's.
+export FLOORPLAN_ASPECT_WINDOW       = 1.617 1.717
+export FLOORPLAN_UTIL_WINDOW         = 50 56
+export FLOORPLAN_DIE_AREA_MAX        = 32132
+
 export PRE_FLOORPLAN_TCL             = $(WDP_ROOT)/flow/floorplan_setup.tcl
 export POST_FLOORPLAN_TCL            = $(WDP_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL           = $(WDP_ROOT)/flow/macros.tcl

@@ -119,15 +119,18 @@ set_dont_touch [get_cells macro_clock_buffer_*]
 # buffer's delay or more for less area. No cell is made smaller, because
 # hold repair once made a setup buffer with 16 fF of load a delay cell,
 # which cost that path 200 ps at SS once routed.
+source $::env(WDP_ROOT)/flow/hold_cells.tcl
+set ::hold_repairs {}
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
 estimate_parasitics -placement
-repair_timing_helper -skip_size_down
+hold_repair_recorded "tree: setup and hold repair" func repair_timing_helper -skip_size_down
 
 # The flow holds scan_en at 0, as the functional mode does, so no setup
 # repair buffers its paths. Shift paths get their hold repair in the shift
 # mode's constraints, and the functional ones are read back afterwards.
 read_sdc $::env(WDP_SHIFT_SDC)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_size_down -verbose
+hold_repair_recorded "tree: hold repair" shift \
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_size_down -verbose
 read_sdc $::env(WDP_FUNC_SDC)
 detailed_placement
 check_placement -verbose
@@ -148,3 +151,9 @@ foreach entry $buffers {
 }
 close $stream
 report_clock_skew > $::env(REPORTS_DIR)/4_clock_skew.rpt
+
+# ----------------------------------------------------------------------------
+#  Hold cells
+# ----------------------------------------------------------------------------
+
+report_hold_cells 4

@@ -194,10 +194,14 @@ foreach inst [$block getInsts] {
     }
 }
 unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -verbose {*}$::env(ECO_HOLD_ARGS)
+source $::env(WDP_ROOT)/flow/hold_cells.tcl
+set ::hold_repairs {}
+hold_repair_recorded "finish: hold repair" func \
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -verbose {*}$::env(ECO_HOLD_ARGS)
 read_sdc $::env(WDP_SHIFT_SDC)
 annotate_corners
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -verbose {*}$::env(ECO_HOLD_ARGS)
+hold_repair_recorded "finish: hold repair" shift \
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_size_down -verbose {*}$::env(ECO_HOLD_ARGS)
 foreach inst $held_cells {
     $inst setDoNotTouch 0
 }
@@ -328,5 +332,6 @@ lassign [macro_offsets $block] mean offsets
 write_macro_offsets $tap_report "after the hold repair" $mean $offsets
 close $tap_report
 read_sdc $::env(WDP_FUNC_SDC)
+report_hold_cells 6
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

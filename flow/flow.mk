@@ -5,9 +5,31 @@
 WDP_ROOT            := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 include $(WDP_ROOT)/tools/tools.mk
 
-# The build folder is taken by its real path, because the equivalence check
-# must not run through a link.
-WDP_BUILD           := $(shell mkdir -p $(WDP_ROOT)/build/flow && cd $(WDP_ROOT)/build/flow && pwd -P)
+# Two layouts are built from one synthesis: release 2.0 (LAYOUT=wdp, the
+# default) in the 5:3 outline, and its compact derivative (LAYOUT=compact)
+# in a 4:3 outline. Each has its own settings, build folder, hand-off views
+# and sign-off configuration; the scripts are shared and take the outline
+# from the settings.
+LAYOUT              ?= wdp
+ifeq ($(LAYOUT),wdp)
+LAYOUT_BUILD        := build
+LAYOUT_CONFIG       := $(WDP_ROOT)/flow/config.mk
+LAYOUT_NAME         := wdp
+LAYOUT_SIGNOFF      := signoff/wdp.toml
+else ifeq ($(LAYOUT),compact)
+LAYOUT_BUILD        := build/compact
+LAYOUT_CONFIG       := $(WDP_ROOT)/flow/config_compact.mk
+LAYOUT_NAME         := wdp-compact
+LAYOUT_SIGNOFF      := signoff/wdp_compact.toml
+else
+$(error LAYOUT=$(LAYOUT): the layouts are wdp and compact)
+endif
+
+# The build folders are taken by their real paths, because the equivalence
+# check must not run through a link. Synthesis is the release 2.0 build's
+# for both layouts.
+WDP_BUILD           := $(shell mkdir -p $(WDP_ROOT)/$(LAYOUT_BUILD)/flow && cd $(WDP_ROOT)/$(LAYOUT_BUILD)/flow && pwd -P)
+SYNTH_BUILD         := $(shell mkdir -p $(WDP_ROOT)/build/flow && cd $(WDP_ROOT)/build/flow && pwd -P)
 
 LAYOUT_THREADS      ?= 8
 SYNTH_THREADS       ?= 4
@@ -19,7 +41,7 @@ FLOW_LOGS           := $(WDP_BUILD)/logs/asap7/wdp/$(FLOW_VARIANT)
 FLOW_REPORTS        := $(WDP_BUILD)/reports/asap7/wdp/$(FLOW_VARIANT)
 FLOW_PIN_ORDER      := $(WDP_BUILD)/pin_order.txt
 FLOW_CORE_AREA      := $(shell sed -n 's/^export CORE_AREA *= *//p' $(WDP_ROOT)/flow/config.mk)
-SYNTH_DIR           := $(WDP_BUILD)/synth
+SYNTH_DIR           := $(SYNTH_BUILD)/synth
 SYNTH_NETLIST       := $(SYNTH_DIR)/wdp.v
 
 SYNTH_RTL           := $(sort $(wildcard $(WDP_ROOT)/rtl/*.sv))
@@ -62,7 +84,7 @@ SYNTH_UNITS_KEPT    := wdp_ingress wdp_queue wdp_read_tracker wdp_merge \
 # The netlist and SDC that synthesis hands over are never remade by the
 # stock flow, so each stage below is started on its own.
 FLOW_ORFS            = $(MAKE) --no-print-directory -C $(WDP_BUILD) -f $(FLOW_HOME)/Makefile \
-                       DESIGN_CONFIG=$(WDP_ROOT)/flow/config.mk WORK_HOME=$(WDP_BUILD) \
+                       DESIGN_CONFIG=$(LAYOUT_CONFIG) WORK_HOME=$(WDP_BUILD) \
                        WDP_ROOT=$(WDP_ROOT) WDP_BUILD=$(WDP_BUILD) FLOW_VARIANT=$(FLOW_VARIANT) \
                        NUM_CORES=$(LAYOUT_THREADS) OPENROAD_EXE=$(OPENROAD_EXE) \
                        DONT_USE_CELLS="$(FLOW_DONT_USE)" ECO_DONT_USE="$(FLOW_DONT_USE)" \
@@ -114,7 +136,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(SYNTH_NETLIST) $(FLOW_FUNC_SDC)
 # ----------------------------------------------------------------------------
 
 FLOW_FLOORPLAN_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,config.mk layer_rc.tcl floorplan_setup.tcl \
-                            macros.tcl scan_swap.tcl tapcell.tcl pdn.tcl)
+                            macros.tcl scan_swap.tcl tapcell.tcl pdn.tcl) $(LAYOUT_CONFIG)
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_SCRIPTS) $(FLOW_PHY_LEF)
 	$(FLOW_ORFS) do-floorplan
@@ -130,7 +152,7 @@ $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
 FLOW_PLACE_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,scan_stitch.tcl pins.tcl place_setup.tcl ties.tcl detail_place_setup.tcl spares.tcl)
 
 $(FLOW_PIN_ORDER): $(WDP_ROOT)/scripts/pin_order.py
-	python3 $< $@
+	python3 $< $@ $(if $(filter compact,$(LAYOUT)),--layout $(LAYOUT_NAME))
 
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PIN_ORDER) $(FLOW_PLACE_SCRIPTS) $(WDP_ROOT)/release/wdp.lef
 	$(FLOW_ORFS) do-place
@@ -146,7 +168,7 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb
 # The design checks fail the flow on an unconstrained endpoint, an SDC line
 # that matches nothing, an illegal macro or cell, or an open supply net.
 $(FLOW_REPORTS)/3_checks.ok: $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.def $(WDP_ROOT)/flow/checks.tcl \
-                        $(WDP_ROOT)/signoff/wdp.toml
+                        $(WDP_ROOT)/signoff/wdp_common.toml
 	rm -f $@
 	$(FLOW_ORFS) run RUN_SCRIPT=$(WDP_ROOT)/flow/checks.tcl RUN_LOG_NAME_STEM=3_checks \
 	    CHECK_SDC=$(FLOW_FUNC_SDC) CHECK_REPORTS=$(FLOW_REPORTS)
@@ -167,15 +189,18 @@ checks-selftest: $(FLOW_RESULTS)/3_place.odb $(WDP_ROOT)/flow/checks.tcl
 #  Clock tree, routing and finish
 # ----------------------------------------------------------------------------
 
-FLOW_CTS_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,cts_setup.tcl gate_clones.tcl cts_finish.tcl clock_taps.tcl layer_rc.tcl)
+FLOW_CTS_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,cts_setup.tcl gate_clones.tcl cts_finish.tcl clock_taps.tcl layer_rc.tcl \
+                      hold_cells.tcl)
 
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_SCRIPTS) $(FLOW_FUNC_SDC)
 	$(FLOW_ORFS) do-cts
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(WDP_ROOT)/flow/route_setup.tcl $(WDP_ROOT)/flow/route_finish.tcl
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(WDP_ROOT)/flow/route_setup.tcl $(WDP_ROOT)/flow/route_finish.tcl \
+                            $(WDP_ROOT)/flow/hold_cells.tcl
 	$(FLOW_ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(WDP_ROOT)/flow/eco.tcl $(WDP_ROOT)/flow/clock_taps.tcl
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(WDP_ROOT)/flow/eco.tcl $(WDP_ROOT)/flow/clock_taps.tcl \
+                            $(WDP_ROOT)/flow/hold_cells.tcl
 	$(FLOW_ORFS) do-finish
 
 # The merge writes the time it ran into the GDS, so its dates are set to a
@@ -218,7 +243,7 @@ gds-dates-selftest: $(FLOW_RESULTS)/6_final.gds
 #  Hand-off views
 # ----------------------------------------------------------------------------
 
-HANDOFF_DIR         := $(WDP_ROOT)/build/handoff
+HANDOFF_DIR         := $(WDP_ROOT)/$(LAYOUT_BUILD)/handoff
 HANDOFF_RESULTS     := $(FLOW_RESULTS)
 HANDOFF_LOGS        := $(FLOW_LOGS)
 HANDOFF_MACRO_LIBS  := $(ASAP7_LIB_DIR)/fakeregfile_128x64.lib $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib
@@ -322,7 +347,7 @@ class-paths: $(FLOW_RESULTS)/6_final.def
 
 # Workload power of the final layout at 833 and 937 ps, from the activity of
 # sign-off's power check, with the same workload cycle for cycle
-POWER_ACTIVITY      ?= $(WDP_ROOT)/build/signoff/wdp/activity/activity.tcl
+POWER_ACTIVITY      ?= $(WDP_ROOT)/build/signoff/$(LAYOUT_NAME)/activity/activity.tcl
 POWER_PERIODS_PS    ?= 833 937
 
 .PHONY: power-periods
@@ -355,7 +380,7 @@ equiv-synth: $(SYNTH_NETLIST)
 # ----------------------------------------------------------------------------
 
 FLOORPLAN_CHECK_ENV = WDP_ROOT=$(WDP_ROOT) PIN_ORDER_FILE=$(FLOW_PIN_ORDER) \
-            FLOW_CONFIG=$(WDP_ROOT)/flow/config.mk \
+            FLOW_CONFIG="$(LAYOUT_CONFIG) $(filter-out $(LAYOUT_CONFIG),$(WDP_ROOT)/flow/config.mk)" \
             TECH_LEF=$(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
             CELL_LEFS="$(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(FLOW_PHY_LEF)"
 
@@ -363,13 +388,25 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def $(FLOW_PIN_ORDER) $(SYNTH_NETLIST)
 	$(FLOORPLAN_CHECK_ENV) CHECK_DEF=$< SYNTH_SUMMARY=$(SYNTH_DIR)/summary.txt \
 	    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/check_floorplan.tcl
 
-# The check must fail on a copy of the placed DEF with one north pin moved.
+# The check must fail on a copy of the placed DEF with one north pin moved,
+# and on the placed DEF held to the other layout's bars, for its outline.
+FLOORPLAN_OTHER_CONFIG = $(WDP_ROOT)/flow/$(if $(filter compact,$(LAYOUT)),config.mk,config_compact.mk)
+
 check-floorplan-selftest: $(FLOW_RESULTS)/3_place.def $(FLOW_PIN_ORDER) $(SYNTH_NETLIST)
 	python3 $(WDP_ROOT)/scripts/move_pin.py $< $(WDP_BUILD)/moved_pin.def ch0_wr_data[8]
 	if $(FLOORPLAN_CHECK_ENV) CHECK_DEF=$(WDP_BUILD)/moved_pin.def SYNTH_SUMMARY=$(SYNTH_DIR)/summary.txt \
 	    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/check_floorplan.tcl > $(WDP_BUILD)/moved_pin.log 2>&1; \
 	then echo "check-floorplan passed a moved pin"; exit 1; \
 	else grep "FAIL" $(WDP_BUILD)/moved_pin.log; fi
+	if $(FLOORPLAN_CHECK_ENV) FLOW_CONFIG="$(FLOORPLAN_OTHER_CONFIG) $(WDP_ROOT)/flow/config.mk" CHECK_DEF=$< \
+	    SYNTH_SUMMARY=$(SYNTH_DIR)/summary.txt $(LAYOUT_RUN) $(WDP_ROOT)/scripts/check_floorplan.tcl \
+	    > $(WDP_BUILD)/other_bars.log 2>&1; \
+	then echo "check-floorplan passed the layout under the bars of $(notdir $(FLOORPLAN_OTHER_CONFIG))"; exit 1; fi
+	for fault in "rows span" "core aspect ratio .* is outside" "starting utilization .* is outside"; do \
+	    grep -q "FAIL $$fault" $(WDP_BUILD)/other_bars.log || { \
+	        echo "check-floorplan missed '$$fault' under the bars of $(notdir $(FLOORPLAN_OTHER_CONFIG))"; exit 1; }; \
+	done
+	grep "FAIL" $(WDP_BUILD)/other_bars.log
 
 # ----------------------------------------------------------------------------
 #  Picture
@@ -402,7 +439,7 @@ OWN_CTS_DB          := $(FLOW_RESULTS)/6_final.odb
 OWN_CTS_SPEF        := $(FLOW_RESULTS)/6_final.spef
 -include $(wildcard $(WDP_ROOT)/flow/own_checks.mk)
 
-SIGNOFF_OUT         := build/signoff/wdp
+SIGNOFF_OUT         := build/signoff/$(LAYOUT_NAME)
 SIGNOFF_ARGS        ?=
 
 # The PHY views are generated again, so that sign-off holds the committed
@@ -419,6 +456,6 @@ rebuilt-views:
 signoff: $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/3_place.def $(SYNTH_NETLIST) \
          handoff rebuilt-views
 	cd $(WDP_ROOT); status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(LAYOUT_SIGNOFF) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -C $(WDP_ROOT) own-checks || status=1; \
 	exit $$status

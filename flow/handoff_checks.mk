@@ -2,7 +2,7 @@
 #  handoff_checks.mk   Manifest and checks of the hand-off views
 # ============================================================================
 
-HANDOFF_CHECK_DIR         ?= $(WDP_ROOT)/build/handoff_checks
+HANDOFF_CHECK_DIR         ?= $(WDP_ROOT)/$(LAYOUT_BUILD)/handoff_checks
 HANDOFF_LIBERTY_DIR       := $(HANDOFF_CHECK_DIR)/liberty
 HANDOFF_SELFTEST_DIR      := $(HANDOFF_CHECK_DIR)/selftest
 HANDOFF_MANIFEST          := $(HANDOFF_DIR)/MANIFEST

@@ -5,7 +5,7 @@
 include $(WDP_ROOT)/tools/own.mk
 
 OWN_SCRIPTS       := $(WDP_ROOT)/scripts/own
-OWN_BUILD         := $(shell mkdir -p $(WDP_ROOT)/build/own && cd $(WDP_ROOT)/build/own && pwd -P)
+OWN_BUILD         := $(shell mkdir -p $(WDP_ROOT)/$(LAYOUT_BUILD)/own && cd $(WDP_ROOT)/$(LAYOUT_BUILD)/own && pwd -P)
 OWN_TOP_MAKEFILE  := $(abspath $(firstword $(MAKEFILE_LIST)))
 OWN_MAKE           = $(MAKE) --no-print-directory -C $(WDP_ROOT) -f $(OWN_TOP_MAKEFILE)
 OWN_THREADS       ?= 4
@@ -203,8 +203,11 @@ clock-report-selftest:
 #  Utilization, SLVT share and pins
 # ----------------------------------------------------------------------------
 
-# $(call own_figures_run,STAGE,DEF) writes STAGE.log
-own_figures_run = $(FLOORPLAN_CHECK_ENV) FIGURES_STAGE=$(1) FIGURES_DEF=$(2) \
+# $(call own_figures_run,STAGE,DEF) writes STAGE.log. FIGURES_CONFIG puts
+# other settings files ahead of the layout's.
+FIGURES_CONFIG    ?=
+own_figures_run = $(FLOORPLAN_CHECK_ENV) $(if $(FIGURES_CONFIG),FLOW_CONFIG="$(FIGURES_CONFIG)") \
+    FIGURES_STAGE=$(1) FIGURES_DEF=$(2) \
     timeout $(OWN_TIMEOUT) $(LAYOUT_RUN) $(OWN_SCRIPTS)/design_figures.tcl > $(FIGURES_DIR)/$(1).log 2>&1
 
 design-figures:
@@ -217,7 +220,8 @@ design-figures:
 	done; \
 	exit $$status
 
-# A copy of the placed DEF with every RVT and LVT cell made SLVT
+# A copy of the placed DEF with every RVT and LVT cell made SLVT, and the
+# layout held to a die area bar below its own die
 design-figures-selftest:
 	mkdir -p $(SELFTEST_DIR)
 	sed -E '/^COMPONENTS/,/^END COMPONENTS/ s/(_ASAP7_75t_)(L|R) /\1SL /' $(OWN_PLACED_DEF) \
@@ -229,3 +233,11 @@ design-figures-selftest:
 	    echo "design-figures failed, but not on the SLVT share"; exit 1; }
 	echo "design-figures failed as expected:"
 	grep -m 1 "FAIL SLVT share" $(SELFTEST_DIR)/figures_slvt.log
+	echo "export FLOORPLAN_DIE_AREA_MAX = 20000" > $(SELFTEST_DIR)/small_die.mk
+	if $(OWN_MAKE) design-figures FIGURES_DIR=$(SELFTEST_DIR)/figures_small_die \
+	    FIGURES_CONFIG="$(SELFTEST_DIR)/small_die.mk $(LAYOUT_CONFIG) $(WDP_ROOT)/flow/config.mk" \
+	    > $(SELFTEST_DIR)/figures_small_die.log 2>&1; then \
+	    echo "design-figures passed the layout under a 20,000 um2 die bar"; exit 1; fi
+	grep -q "FAIL die area" $(SELFTEST_DIR)/figures_small_die.log || { \
+	    echo "design-figures failed, but not on the die area"; exit 1; }
+	grep -m 1 "FAIL die area" $(SELFTEST_DIR)/figures_small_die.log

@@ -30,3 +30,7 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 986 "M5 closed over the pin edge of $count register files"
 
+# The flow's setup and hold repair on global routes runs between this hook
+# and the next, so the hold cells are counted here and after it.
+source $::env(WDP_ROOT)/flow/hold_cells.tcl
+set ::hold_cells_before_repair [hold_cell_names]

@@ -25,50 +25,91 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
+# FLOW_CONFIG lists the layout's settings first and the settings they
+# include after them, so the first file that sets a name decides.
 proc config_value {name} {
-    set stream [open $::env(FLOW_CONFIG)]
-    set text [read $stream]
-    close $stream
-    if {![regexp -line "^export\\s+$name\\s*=\\s*(.*)$" $text -> value]} {
-        fail "flow setting $name is missing"
-        return ""
+    foreach file $::env(FLOW_CONFIG) {
+        set stream [open $file]
+        set text [read $stream]
+        close $stream
+        if {[regexp -line "^export\\s+$name\\s*=\\s*(.*)$" $text -> value]} {
+            return [string trim $value]
+        }
     }
-    return [string trim $value]
+    fail "flow setting $name is missing"
+    return ""
 }
 
 # ----------------------------------------------------------------------------
 #  Outline and utilization
 # ----------------------------------------------------------------------------
 
+# The core is the extent of the rows, which must be the one of the settings.
 set die [$block getDieArea]
+set rows_box {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {$rows_box eq {}} {
+        set rows_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lassign $rows_box x0 y0 x1 y1
+        set rows_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+}
+if {$rows_box eq {}} {
+    fail "no rows in $::env(CHECK_DEF)"
+    set rows_box {0 0 1 1}
+}
+lassign $rows_box core_x0 core_y0 core_x1 core_y1
+foreach name {core_x0 core_y0 core_x1 core_y1} {
+    set $name [um [set $name]]
+}
 set core_setting [config_value CORE_AREA]
-lassign $core_setting core_x0 core_y0 core_x1 core_y1
+foreach value [list $core_x0 $core_y0 $core_x1 $core_y1] setting $core_setting {
+    if {$setting eq "" || abs($value - $setting) > 0.001} {
+        fail "rows span [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1], not the settings' core $core_setting"
+        break
+    }
+}
 set core_w [expr {$core_x1 - $core_x0}]
 set core_h [expr {$core_y1 - $core_y0}]
 set ratio  [expr {$core_w / $core_h}]
 note "core (um)" [format "%.3f x %.3f" $core_w $core_h]
 note "aspect ratio" [format "%.3f" $ratio]
-if {abs($ratio - 5.0 / 3.0) > 0.05} {
-    fail "core aspect ratio [format %.3f $ratio] is not about 5:3"
+lassign [config_value FLOORPLAN_ASPECT_WINDOW] ratio_low ratio_high
+if {$ratio_low eq "" || $ratio_high eq "" || $ratio < $ratio_low || $ratio > $ratio_high} {
+    fail "core aspect ratio [format %.3f $ratio] is outside $ratio_low to $ratio_high"
 }
 if {$core_w < $core_h} {
     fail "long edges are not north and south"
 }
+lassign [config_value DIE_AREA] die_x0 die_y0 die_x1 die_y1
+if {$die_x1 eq "" || abs([um [$die xMax]] - $die_x1) > 0.001 || abs([um [$die yMax]] - $die_y1) > 0.001} {
+    fail "die [format "%.3f x %.3f" [um [$die xMax]] [um [$die yMax]]] is not the settings' $die_x1 x $die_y1"
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set die_limit [config_value FLOORPLAN_DIE_AREA_MAX]
+note "die area (um2)" [format "%.1f" $die_area]
+if {$die_limit eq "" || $die_area > $die_limit} {
+    fail "die area [format %.1f $die_area] um2 is over $die_limit um2"
+}
 
-# Starting utilization comes from the first synthesis, with each flop
-# counted at its scan twin's area. The core was sized for 52%; the outline
-# is held by the released LEF since release 1.1, and the clock gates of
-# release 1.3 started it at 54.1% and its smaller gates at 52.6%, so the
-# window is 50 to 56%.
+# Starting utilization is the first synthesis' cell area, with each flop
+# counted at its scan twin's area, and the macros, over this layout's core.
+# Both layouts take it from the same synthesis, and each has its window.
 set stream [open $::env(SYNTH_SUMMARY)]
 set summary [read $stream]
 close $stream
-if {![regexp -line {^starting utilization \(%\)\s+([0-9.]+)} $summary -> start_util]} {
-    fail "no starting utilization in $::env(SYNTH_SUMMARY)"
+if {![regexp -line {^cell area with scan flops \(um2\)\s+([0-9.]+)} $summary -> synth_area] ||
+    ![regexp -line {^macro area \(um2\)\s+([0-9.]+)} $summary -> synth_macro_area]} {
+    fail "no cell or macro area in $::env(SYNTH_SUMMARY)"
 } else {
-    note "starting utilization (%)" $start_util
-    if {$start_util < 50.0 || $start_util > 56.0} {
-        fail "starting utilization $start_util% is outside 50 to 56%"
+    set start_util [expr {100.0 * ($synth_area + $synth_macro_area) / ($core_w * $core_h)}]
+    lassign [config_value FLOORPLAN_UTIL_WINDOW] util_low util_high
+    note "starting utilization (%)" [format "%.2f" $start_util]
+    if {$util_low eq "" || $util_high eq "" || $start_util < $util_low || $start_util > $util_high} {
+        fail "starting utilization [format %.2f $start_util]% is outside $util_low to $util_high%"
     }
 }
 

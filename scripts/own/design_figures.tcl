@@ -26,15 +26,19 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
+# FLOW_CONFIG lists the layout's settings first and the settings they
+# include after them, so the first file that sets a name decides.
 proc config_value {name} {
-    set stream [open $::env(FLOW_CONFIG)]
-    set text [read $stream]
-    close $stream
-    if {![regexp -line "^export\\s+$name\\s*=\\s*(.*)$" $text -> value]} {
-        fail "flow setting $name is missing"
-        return ""
+    foreach file $::env(FLOW_CONFIG) {
+        set stream [open $file]
+        set text [read $stream]
+        close $stream
+        if {[regexp -line "^export\\s+$name\\s*=\\s*(.*)$" $text -> value]} {
+            return [string trim $value]
+        }
     }
-    return [string trim $value]
+    fail "flow setting $name is missing"
+    return ""
 }
 
 if {[llength [$block getInsts]] == 0} {
@@ -125,6 +129,12 @@ figure "standard cells with logic" $logic ""
 figure "macros" [llength $macros] "20"
 if {[llength $macros] != 20} {
     fail "[llength $macros] macros, 20 expected"
+}
+set die_area [expr {[um [[$block getDieArea] dx]] * [um [[$block getDieArea] dy]]}]
+set die_limit [config_value FLOORPLAN_DIE_AREA_MAX]
+figure "die area (um2)" [format "%.1f" $die_area] "at most $die_limit"
+if {$die_limit eq "" || $die_area > $die_limit} {
+    fail "die area [format %.1f $die_area] um2 is over $die_limit um2"
 }
 figure "standard cell area (um2)" [format "%.1f" $cell_area] ""
 figure "core area (um2)" [format "%.1f" $core_area] ""

@@ -15,7 +15,13 @@ PICTURE_RUN   = QT_QPA_PLATFORM=offscreen $(shell command -v openroad) -exit -no
 # The tree builder trades skew for slack unless it is bounded. 30 ps keeps
 # the port registers inside sign-off's 41.6 ps (5% of the period) from the
 # mean arrival.
-LAYOUT_CTS_ARGS = -max_skew 30
+#
+# In the compact outline the builder's own cluster span split the 812
+# clock gates over 228 leaf nets, against 77 in the 5:3 outline, with 226
+# more buffers and 0.98 mW more clock power at sign-off. A span of 120 um
+# (the same tree from 90 um up) gave 121 nets, 1,164 buffers and 0.7 mW less
+# on the layout tool's power report.
+LAYOUT_CTS_ARGS = $(strip -max_skew 30 $(if $(filter compact,$(LAYOUT)),-sink_clustering_max_diameter 120))
 
 # The finish stage's hold repair pads ends that already meet its margin
 # unless told not to; that padding cost a scan input path its setup at

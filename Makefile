@@ -18,8 +18,13 @@ include $(ROOT)/flow/flow.mk
 # ----------------------------------------------------------------------------
 
 # The order puts the quick checks first, so a broken source fails early.
-ci: docs-check model-test function bench-4state flow-ci early
+# The compact derivative's layout is placed, proved and checked the same way.
+ci: docs-check model-test function bench-4state flow-ci early flow-ci-compact
 	@echo "CI: all steps passed"
+
+.PHONY: flow-ci-compact
+flow-ci-compact:
+	$(MAKE) --no-print-directory LAYOUT=compact flow-ci early
 
 test: ci
 
@@ -97,6 +102,27 @@ bench-4state:
 	if [ $$status -eq 0 ]; then echo "bench-4state: all runs passed"; \
 	else echo "bench-4state: FAIL$$failed"; fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+#  Both layouts side by side
+# ----------------------------------------------------------------------------
+
+# The final pictures of release 2.0 and its compact derivative, at the same
+# scale (both are 139.32 um high, drawn 400 pixels high), over their
+# placement density and estimated congestion.
+LAYOUT_PAIR         := build/layout_pair.png
+
+.PHONY: layout-pair
+layout-pair:
+	$(MAKE) --no-print-directory LAYOUT=wdp final-picture
+	$(MAKE) --no-print-directory LAYOUT=compact final-picture
+	command -v convert >/dev/null || { apt-get update -q && apt-get install -y -q imagemagick; }
+	convert -background white \
+	    \( build/flow/final.png build/compact/flow/final.png -splice 12x0 +append \) \
+	    \( build/flow/final_density.png build/compact/flow/final_density.png -splice 12x0 +append \) \
+	    \( build/flow/final_rudy.png build/compact/flow/final_rudy.png -splice 12x0 +append \) \
+	    -splice 0x12 -append $(LAYOUT_PAIR)
+	echo "layout-pair: $(LAYOUT_PAIR)"
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(LAYOUT_SIGNOFF) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_CORES) \

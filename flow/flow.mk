@@ -192,14 +192,22 @@ checks-selftest: $(FLOW_RESULTS)/3_place.odb $(WDP_ROOT)/flow/checks.tcl
 FLOW_CTS_SCRIPTS := $(addprefix $(WDP_ROOT)/flow/,cts_setup.tcl gate_clones.tcl cts_finish.tcl clock_taps.tcl layer_rc.tcl \
                       hold_cells.tcl)
 
-$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_SCRIPTS) $(FLOW_FUNC_SDC)
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_CTS_SCRIPTS) $(FLOW_FUNC_SDC) $(WDP_ROOT)/tools/tools.mk
 	$(FLOW_ORFS) do-cts
+
+# Global routing alone, to judge a floorplan before detailed routing
+.PHONY: grt
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(WDP_ROOT)/flow/route_setup.tcl $(WDP_ROOT)/flow/route_finish.tcl \
+                             $(WDP_ROOT)/flow/hold_cells.tcl
+	$(FLOW_ORFS) do-grt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/4_cts.odb $(WDP_ROOT)/flow/route_setup.tcl $(WDP_ROOT)/flow/route_finish.tcl \
                             $(WDP_ROOT)/flow/hold_cells.tcl
 	$(FLOW_ORFS) do-route
 
-$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(WDP_ROOT)/flow/eco.tcl $(WDP_ROOT)/flow/clock_taps.tcl \
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/5_route.odb $(WDP_ROOT)/flow/eco.tcl $(WDP_ROOT)/flow/clock_taps.tcl $(WDP_ROOT)/tools/tools.mk \
                             $(WDP_ROOT)/flow/hold_cells.tcl
 	$(FLOW_ORFS) do-finish
 
@@ -344,6 +352,16 @@ class-paths: $(FLOW_RESULTS)/6_final.def
 	    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/class_paths.tcl > $(WDP_BUILD)/class_paths.log 2>&1 || \
 	    { tail -5 $(WDP_BUILD)/class_paths.log; exit 1; }
 	sed -n '/^class /,$$p' $(WDP_BUILD)/class_paths.log
+
+# The same on the globally routed layout, to judge a floorplan
+.PHONY: class-paths-grt
+class-paths-grt: $(FLOW_RESULTS)/5_1_grt.odb
+	PATHS_LIBS="$(FLOW_CELL_LIBS_SS) $(FLOW_MACRO_LIBS_SS)" PATHS_DB=$< \
+	PATHS_SPEF= PATHS_SDC=$(FLOW_FUNC_SDC) PATHS_OUT=$(WDP_BUILD)/class_paths_grt \
+	PATHS_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
+	    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/class_paths.tcl > $(WDP_BUILD)/class_paths_grt.log 2>&1 || \
+	    { tail -5 $(WDP_BUILD)/class_paths_grt.log; exit 1; }
+	sed -n '/^class /,$$p' $(WDP_BUILD)/class_paths_grt.log
 
 # Workload power of the final layout at 833 and 937 ps, from the activity of
 # sign-off's power check, with the same workload cycle for cycle

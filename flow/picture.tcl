@@ -32,8 +32,8 @@ if {[info exists ::env(PICTURE_AREAS)]} {
     exit
 }
 
-# A routed layout gets two small pictures: macros and the clock wires, and
-# the placement density
+# A routed layout gets three small pictures: macros and the clock wires,
+# the placement density, and the congestion estimated from the cells' pins
 if {[info exists ::env(PICTURE_PIXELS)]} {
     save_image -resolution $resolution \
         -display_option {Nets/Power false} -display_option {Nets/Ground false} \
@@ -42,6 +42,10 @@ if {[info exists ::env(PICTURE_PIXELS)]} {
         -display_option {Nets/Power false} -display_option {Nets/Ground false} \
         -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
         -display_option [list "Heat Maps/Placement Density" true] ${stem}_density.png
+    save_image -resolution $resolution \
+        -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+        -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+        -display_option [list "Heat Maps/Estimated Congestion (RUDY)" true] ${stem}_rudy.png
     exit
 }
 

@@ -109,8 +109,10 @@ bench-4state:
 
 # The final pictures of release 2.0 and its compact derivative, at the same
 # scale (both are 139.32 um high, drawn 400 pixels high), over their
-# placement density and estimated congestion.
+# placement density and estimated congestion, and the top row at half size,
+# both with 256 colors.
 LAYOUT_PAIR         := build/layout_pair.png
+LAYOUT_PAIR_SMALL   := build/layout_pair_small.png
 
 .PHONY: layout-pair
 layout-pair:
@@ -121,8 +123,10 @@ layout-pair:
 	    \( build/flow/final.png build/compact/flow/final.png -splice 12x0 +append \) \
 	    \( build/flow/final_density.png build/compact/flow/final_density.png -splice 12x0 +append \) \
 	    \( build/flow/final_rudy.png build/compact/flow/final_rudy.png -splice 12x0 +append \) \
-	    -splice 0x12 -append $(LAYOUT_PAIR)
-	echo "layout-pair: $(LAYOUT_PAIR)"
+	    -splice 0x12 -append -resize 75% PNG8:$(LAYOUT_PAIR)
+	convert -background white build/flow/final.png build/compact/flow/final.png -splice 12x0 +append \
+	    -resize 50% PNG8:$(LAYOUT_PAIR_SMALL)
+	echo "layout-pair: $(LAYOUT_PAIR) and $(LAYOUT_PAIR_SMALL)"
 
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(LAYOUT_SIGNOFF) --early $(FLOW_RESULTS)/3_place.def -j $(SIGNOFF_CORES) \

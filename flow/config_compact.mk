@@ -22,3 +22,12 @@ export CORE_AREA                     = 1.080 1.080 189.702 138.240
 export FLOORPLAN_ASPECT_WINDOW       = 1.28 1.38
 export FLOORPLAN_UTIL_WINDOW         = 63 65
 export FLOORPLAN_DIE_AREA_MAX        = 26700
+
+# ----------------------------------------------------------------------------
+#  Placement
+# ----------------------------------------------------------------------------
+
+# Release 2.0's 60% is below what the free area of this outline allows, and
+# the placer raises it to a uniform 63%, so that is the setting here. The
+# placement is the same either way.
+export PLACE_DENSITY                 = 0.63

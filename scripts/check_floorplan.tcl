@@ -25,20 +25,7 @@ proc um {value} {
     return [expr {$value / double($::dbu)}]
 }
 
-# FLOW_CONFIG lists the layout's settings first and the settings they
-# include after them, so the first file that sets a name decides.
-proc config_value {name} {
-    foreach file $::env(FLOW_CONFIG) {
-        set stream [open $file]
-        set text [read $stream]
-        close $stream
-        if {[regexp -line "^export\\s+$name\\s*=\\s*(.*)$" $text -> value]} {
-            return [string trim $value]
-        }
-    }
-    fail "flow setting $name is missing"
-    return ""
-}
+source [file join [file dirname [info script]] flow_settings.tcl]
 
 # ----------------------------------------------------------------------------
 #  Outline and utilization

@@ -189,3 +189,147 @@ run named here passes in the sign-off bench check of the RTL of 21 December
        merge notice that finds no free entry is a violation (MERGE_FULL),
        counted and logged, and its data is dropped.
      - bench runs full and protocol
+
+
+3 Review of the compact outline
+===============================
+
+The compact outline of release 2.1 (Design Plan, section 7.3) was reviewed
+by reading only the Interface Specification and the Design Plan, with no
+layout or run record, as the plan stood before the derivative was signed
+off. The findings are listed below with their fix and the test or run that
+covers each. CF-13 and CF-14 come from a second reading of the same two
+documents. The runs are those of the run record Release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CF-1
+     - The plan kept the placer's 60% target and said that the north and
+       logic bands would take the higher density, but 4,660 / 7,400 um2 is
+       already 63% of all the free area of a half, so no band could.
+     - high
+     - The placer's target is 63% in this outline, the lowest that its
+       free area allows (the placer had raised the 60% to it, with the
+       same placement). The plan gives the density at placement (59%) and
+       after repair (63%).
+     - placement density map and global placement figures of the run
+       record, section 2.1; the placement check of sign-off
+   * - CF-2
+     - The section gave no result of the compact layout except its IR
+       drop: no slack, cell count, area, SLVT share, overflow or DRC.
+     - high
+     - The sizes of the compact layout are in the Design Plan, section
+       10.6, each from the run record, which holds the trials at placement
+       and global route and the sign-off of the final layout.
+     - sign-off of the final layout (run record, section 3.1) and the
+       release run
+   * - CF-3
+     - Every north pin and the ``phyC_*`` pins move with the outline, and
+       the plan gave no positions or what the abutting scheduler partition
+       and PHY slice must do.
+     - high
+     - The Integration Notes, section 11, give the placement rule, the
+       macro moves (9.9 um and 29.8 um west) and what the chip does
+       differently. The derivative's LEF and pin-order file are hand-off
+       views.
+     - floorplan check (pin order, south pins below their macro pins) and
+       ``make handoff-checks`` (LEF against the pin order and the layout)
+   * - CF-4
+     - The queue row was 62.8 um with three channels in section 7.1 and
+       56.1 um with two in section 7.3, and the column table used 55.8 and
+       47.4 um. The fifth SRAM's pin access was not stated.
+     - medium
+     - Section 7.1 now gives the row as built in both outlines (two
+       channels, the fifth SRAM mirrored with its pins to the east logic
+       column, 56.1 and 47.6 um as placed), and the columns are measured on
+       the layout.
+     - floorplan check (rows, channels, orientations, soft blockages)
+   * - CF-5
+     - The column beside the PHY macro included its 4 um halo, and no
+       unit area was set against the columns.
+     - medium
+     - The plan states that the PHY column is given to the macro edge and
+       that 4 um of it is the halo. No area table by unit and region was
+       made; the density map and the class paths show that the columns
+       hold their logic.
+     - placement density map (run record, section 3.5) and the class path
+       table (section 3.4)
+   * - CF-6
+     - The row positions give an 8.1 um DFI band, a 3.1 um gap and 30.3 um
+       for the logic and north bands, against the stack of section 7.1.
+     - medium
+     - Section 7.1 gives the row positions, bands and gap as built. They
+       are the same in both outlines, because they depend on the height.
+     - floorplan check (rows above the PHY halo, merge-buffer row above the
+       queue row)
+   * - CF-7
+     - The macro area of 8,182.5 um2 differs from the 8,281.6 um2 of
+       section 10.2, which would give 64.4%.
+     - medium
+     - The plan names both: starting utilization is measured from the
+       synthesis report, whose Liberty areas give 8,182.5 um2, and the LEF
+       outlines give 8,277.6 um2.
+     - floorplan check (starting utilization from the synthesis report,
+       window 63 to 65%)
+   * - CF-8
+     - North-edge routing was covered only by the pin spacing, with about
+       608 nets crossing the centre line and 18% fewer vertical tracks.
+     - medium
+     - The run record gives the global route overflow by area (66 tracks,
+       29 in the north band, all horizontal) and the plan the 186.6 um pin
+       span. The detailed router cleared every overflow.
+     - global route report (run record, section 2.1) and sign-off's
+       routing check (no marker)
+   * - CF-9
+     - Section 8 gave no strap pitches, the drop went down although the
+       current density rose, and the current of each M9 pin rose.
+     - medium
+     - Section 8 lists the straps. The Integration Notes give the drop of
+       each rail and the current of each M9 pin. The lower drop is
+       sign-off's figure and was not analysed further.
+     - sign-off's IR and grid checks of the final layout
+   * - CF-10
+     - The clock leads and the earlier mean arrival were claimed without
+       figures.
+     - medium
+     - The Integration Notes, section 11, give the mean arrival and the
+       macro leads of the compact layout at SS and FF.
+     - the project's clock report (own checks) and the ECO stage's macro
+       tap report
+   * - CF-11
+     - The core's aspect ratio is 1.375, not 4:3, and section 1 named only
+       the 5:3 outline.
+     - low
+     - The plan calls the outline about 4:3 and gives its ratio, and
+       section 1 lists the derivative's outline and utilization.
+     - floorplan check (aspect window 1.28 to 1.38)
+   * - CF-12
+     - No figure of section 7.3 named its run.
+     - low
+     - The figures of the compact layout name the run record Release 2.1.
+     - none, a documentation fix
+   * - CF-13
+     - The halves are not mirror images: the register block, the clock
+       entry, the reset and the scan buffers all stand in channel 0's
+       narrower west columns.
+     - low
+     - Stated in the plan. The register port and west port classes close
+       with margin on the compact layout.
+     - class path table (register port, west inputs and outputs)
+   * - CF-14
+     - The Design Plan, section 6, gives the register files' hold as 50 ps
+       (55 ps derated) and later as 20 ps.
+     - low
+     - The 20 ps is the smallest lead that the project's clock report
+       accepts at SS, not the register files' hold, which is 50 ps in
+       Liberty (55 ps derated). Section 6 now says so.
+     - the project's clock report (SRAM clock at least 20 ps ahead at SS:
+       50.3 ps on the compact layout) and sign-off's hold check at SS and
+       FF

@@ -41,7 +41,10 @@ View                   Release 1.2 against release 1.1
 
 Release 2.0 runs the same function, pins and outline at 1.2 GHz (833 ps)
 for the LPDDR5X-9600 grade. What changes for the integrator is listed in
-section 11.
+section 12. Release 2.1 adds a compact derivative of release 2.0, the same
+block in a narrower outline of about 4:3, for a narrower slot in the chip
+(section 11). Release 2.0 stays as released, and the chip takes one of the
+two.
 
 Figures in sections 4, 7 and 9 come from the release 2.0 layout and its
 recorded sign-off run (build of commit 0e24b0f, run record Release 2.0,
@@ -364,7 +367,70 @@ block.
   (README, Status).
 
 
-11 Release 2.0 for the integrator
+11 Release 2.1, the compact derivative
+======================================
+
+Release 2.1 is the release 2.0 netlist from the same synthesis, laid out in
+a die of 190.782 x 139.320 um (26,579.7 um\ :sup:`2`, core
+188.622 x 137.160 um), 39.852 um narrower than release 2.0 and of the same
+height. The module is ``wdp`` with the same ports, port names, pin sides,
+pin layers, north pin order, modes, constraints and function, at 833 ps
+in ``func`` and 10 ns in ``shift``. Its views are those of section 9, built
+by ``make LAYOUT=compact handoff`` into ``build/compact/handoff``, and its
+block LEF, timing views and spare list are released in ``release/compact``
+beside those of release 2.0. The netlist has the same registers and clock
+gates as release 2.0, but its repair, tree and hold cells are its own, so
+its netlist, SPEF and GDS must be taken together.
+
+The pins move with the outline as listed below.
+
+=========  ==========================================================================
+Edge       Positions in release 2.1
+=========  ==========================================================================
+North      the 1,300 pins of the pin order, spread evenly from 2.076 to 188.688 um
+           (1 um inside each end of the core, on the nearest track), one every
+           143.6 nm, M5 and M7 alternately, with the wide bytes interleaved and
+           each channel's control pins over its own half
+South      each ``phyC_*`` pin straight below its PHY macro pin; the macros are
+           centred in their 94.3 um halves, channel 0 at x = 18.144 um and channel 1
+           at x = 112.752 um (9.936 and 29.808 um west of release 2.0)
+West       every pin at its release 2.0 position, ``clk`` at the middle of the edge
+=========  ==========================================================================
+
+The chip does the following differently for the derivative. The slot is
+39.852 um narrower. The scheduler partition takes the north pin positions
+from the derivative's LEF, and the PHY slice moves its two connections
+with the macros (both stay 290 pins wide on M5). The chip's tree balances
+``clk`` to the derivative's mean register arrival, which is earlier than
+release 2.0's, as listed below from the project's clock report on the
+extracted layout without derates.
+
+================================================================  ===================  ===================
+Figure                                                            SS                   FF
+================================================================  ===================  ===================
+Mean register clock arrival (ps)                                  320.8 (347.3)        175.8 (196.6)
+Register arrivals, earliest to latest (ps)                        307.8-341.4          162.1-187.9
+Register file clock pins ahead of the mean (ps)                   50.3-59.0            28.1-37.1
+PHY internal clock (clock pin plus 90 ps) off the mean (ps)       1.2 (0.6)            43.0 (43.3)
+Hand-off clock-tree paths, earliest to latest (ps)                246.7-336.9          131.1-216.5
+================================================================  ===================  ===================
+
+Release 2.0's figures are in parentheses. The Liberty check held the
+derivative's models to its flat layout within 0.8 ps at SS and 0.4 ps at
+FF (``make LAYOUT=compact handoff-checks``), and the models read the
+outputs 11.8 to 38.7 ps (SS) and 6.2 to 21.2 ps (FF) more pessimistic than
+flat timing, for the reason given in section 9.
+
+Power at the workload is 146.4 mW at 833 ps (19.6 mW of it in the
+standard cells), and the static drop is 12.0 mV (1.71%) on VDD and
+14.1 mV (2.01%) on VSS with ideal supplies at the 42 M9 pin shapes of each
+rail, inside the block's share of section 7. The M9 straps keep the 1.6 um
+width and 13.5 um pitch, so each rail has 42 pin shapes instead of 51, and
+each carries about 5.0 mA on average at the workload against 4.1 mA in
+release 2.0. The figures come from the recorded sign-off run of the
+derivative (run record Release 2.1, section 3).
+
+12 Release 2.0 for the integrator
 =================================
 
 - The functional clock is 833 ps (1.2 GHz) in ``wdp_func.sdc``, with the
@@ -376,11 +442,11 @@ block.
   from a new synthesis and layout at 833 ps, and must be taken together
   (run record Releases, section 1). The Liberty views are timed at 833 ps
   and serve 937 ps as well (section 4).
-- The macro clock insertion is unchanged for the chip: the register files'
-  pins stand 54.9 to 62.0 ps ahead of the mean register arrival at SS, and
-  the PHY's internal clock 0.6 ps from it. The mean register arrival is
-  347.3 ps at SS and 196.6 ps at FF (section 4), 31 ps earlier than in
-  release 1.3, so the chip's tree must be balanced again to it.
+- The macro clock leads against the mean register arrival are those of
+  release 1.3: the register files' pins stand 54.9 to 62.0 ps ahead of it
+  at SS, and the PHY's internal clock 0.6 ps from it. The mean register
+  arrival itself moved 31 ps earlier, to 347.3 ps at SS and 196.6 ps at FF
+  (section 4), and the chip's tree must be balanced to the new figures.
 - Power at the workload is 146.0 mW at 833 ps and 140.1 mW at 937 ps on
   the same layout (139.9 mW for release 1.3), and the static drop on the
   worse rail is 2.13% (section 7). The cell area is 9,321.2 um2 (9,308.6 um2).
@@ -388,7 +454,7 @@ block.
   and ``x1p`` cells), as in release 1.3.
 
 
-12 Release 1.3 for the integrator
+13 Release 1.3 for the integrator
 =================================
 
 - The block LEF is byte for byte that of releases 1.1 and 1.2 (sha256

@@ -36,8 +36,10 @@ On-chip variation                   5%
 Uncertainty                         28 ps setup, 8 ps hold
 North port delay                    375 ps in and out
 West port delay                     470 ps in and out
-Outline                             rectangle about 5:3, long edges north and south
-Starting utilization                52% (52.6% in release 1.3, same outline)
+Outline                             rectangle about 5:3, long edges north and south;
+                                    about 4:3 for the release 2.1 derivative
+Starting utilization                52% (52.6% in release 1.3, same outline);
+                                    64% for the release 2.1 derivative
 Routing layers                      M1 to M7 signal, M8 and M9 power
 SLVT share                          at most 25% of cells
 Static IR drop                      at most 3% of 0.70 V (21 mV) on each rail
@@ -328,7 +330,8 @@ pin misses the extracted arrival by up to 30 ps either way. The ECO stage
 then adds delay buffers behind it and sizes the buffers on the extracted
 layout until the PHY's internal clock lies within 3 ps of the register mean
 and each SRAM within 5 ps of its 55 ps lead, the middle of its window
-between its hold (20 ps) and the setup of its inputs.
+between the smallest lead that the project's clock report accepts at SS
+(20 ps) and the setup of its inputs.
 
 
 7 Floorplan
@@ -362,13 +365,19 @@ near the middle of the west edge, under its pins.
 
 The SRAM pins are on one long edge, on M4. The SRAMs of a row are placed in
 mirrored pairs that face a shared pin channel of 6 to 8 um, and soft
-placement blockages keep logic out of those channels. With 7 um channels
-the queue row is 5 x 8.36 + 3 x 7 = 62.8 um wide (the fifth SRAM has a
-channel of its own) and the merge-buffer row 4 x 8.36 + 2 x 7 = 47.4 um,
-which leaves columns of about 25 um on each side of the queue row within
-the 114 um half. Outside the macro, its halo and the two rows, a half keeps
-114 x 137 - 68 x 34 - 62.8 x 33.6 - 47.4 x 28.0 = about 9,900 um\ :sup:`2`
-for about 4,000 um\ :sup:`2` of cells, a local density near 40%. The PHY macro has a 4 um halo, and no block routing is
+placement blockages keep logic out of those channels. The fifth SRAM of the
+queue row stands beside the second pair, mirrored, so that its pins face
+the logic column east of the row. With 7 um channels the queue row is
+5 x 8.36 + 2 x 7 = 55.8 um wide (56.1 um as placed on the site grid) and
+the merge-buffer row 4 x 8.36 + 2 x 7 = 47.4 um (47.6 um as placed), which
+leaves columns of about 29 um on each side of the queue row within the
+114 um half. The rows stand 43.2 um and 79.9 um above the die's south
+edge, which gives a DFI band of 8.1 um, a gap of 3.1 um between the rows
+inside the SRAMs' 2 um halos, and 30.3 um above the merge-buffer row for
+the logic and north bands. Outside the macro, its halo and the two rows, a
+half keeps 114.2 x 137.2 - 68 x 34 - 56.1 x 33.6 - 47.6 x 28.0 = about
+10,100 um\ :sup:`2` for about 4,660 um\ :sup:`2` of cells after layout, a
+local density near 46%. The PHY macro has a 4 um halo, and no block routing is
 allowed on M1 to M5 over it except above its M4 supply strips.
 
 7.2 Pins
@@ -392,6 +401,88 @@ channels' copies of a byte side by side, so each wide bus fans out across
 the block from the north band to its channel's SRAMs and macro.
 
 
+7.3 Compact outline
+-------------------
+
+Release 2.1 lays the same netlist out in a narrower outline of about 4:3,
+beside release 2.0 in the 5:3 outline, with the same pins, modes and
+constraints. Release 2.0 stays as released, and both layouts are handed
+off. The core is sized for 64% starting utilization by the project's
+measure, which takes the release 2.0 synthesis report: 8,378.7 um\ :sup:`2`
+of cells with each flop counted as its scan twin, and 8,182.5 um\ :sup:`2`
+of macros at their Liberty areas (their LEF outlines give 8,277.6
+um\ :sup:`2`, against the 8,282 um\ :sup:`2` of the estimate in section
+10.2). That is 16,561.2 / 0.64 = 25,877 um\ :sup:`2`. The height and the
+1.08 um core margins stay, so the core is 25,877 / 137.16 = 188.66 um wide,
+which is 3,493 sites of 0.054 um (the nearest whole count, 64.01%). The two
+outlines are compared below; the figures of the 4:3 layout come from the
+run record Release 2.1, section 3.
+
+==============================  =================  =================
+Figure                          5:3 (release 2.0)  4:3 (release 2.1)
+==============================  =================  =================
+Die (um)                        230.634 x 139.320  190.782 x 139.320
+Die area (um\ :sup:`2`)         32,131.9           26,579.7
+Core (um)                       228.474 x 137.160  188.622 x 137.160
+Core aspect ratio               1.666              1.375
+Starting utilization            52.85%             64.01%
+Channel half width (um)         114.2              94.3
+==============================  =================  =================
+
+The vertical stack of section 7.1 is kept, with the same row positions,
+band heights and halos, because it depends on the height alone. Every
+macro stays centred in its half with its orientation, so only the columns
+beside the macros narrow, as listed below for channel 0 (channel 1 is its
+mirror image). The PHY column is given to the macro edge, and 4 um of it
+is the halo.
+
+===========================  ==========  ==========  ===============================
+Column                       5:3 (um)    4:3 (um)    Content
+===========================  ==========  ==========  ===============================
+Beside the PHY macro         27.0        17.1        transcode and read return logic
+Beside the queue row         29.2        19.2        transcode and read return logic
+Beside the merge-buffer row  33.4        23.4        ingress, merge and tracker logic
+===========================  ==========  ==========  ===============================
+
+Outside the macro, its halo and the two rows, a half keeps
+94.3 x 137.2 - 68 x 34 - 56.1 x 33.6 - 47.6 x 28.0 = about
+7,400 um\ :sup:`2`. Placement starts from about 4,390 um\ :sup:`2` of cells
+a half (8,782 um\ :sup:`2` at the end of placement), 59% of that area, so
+the placer's target density is 63% in this outline against 60% in the 5:3
+outline. Repair then brings the cells to about 4,660 um\ :sup:`2` a half,
+63% of the free area against 46%. Channel 0 also holds the register block
+and the clock, reset and scan entry in its west columns, so it is denser
+than channel 1. The placement density map, the congestion estimate and the
+global route overflow of both outlines are compared in the run record
+Release 2.1, sections 2.1 and 3.5.
+
+The north pins keep the order and layers of section 7.2. The placement
+script spreads them evenly from 1 um inside the core's west end to 1 um
+inside its east end, 186.6 um in the compact outline, which is one pin every
+144 nm, one pin in six M5 tracks and about four and a half M7 tracks,
+against seven and five on the 5:3 edge. The ``phyC_*`` pins stay straight
+below the PHY macro pins, which move 9.9 um west in channel 0 and 29.8 um
+in channel 1 with their macros, and the west pins keep their positions,
+because the height is unchanged. The block LEF of the derivative gives
+every pin position, and the Integration Notes give the rule and the moves.
+About half of each channel's 608 wide pins stand over the other channel's
+half, so about 608 nets cross the centre line in the north band in either
+outline.
+
+The power grid keeps the pitches of section 8. The same workload power is
+drawn over 17% less core, and M9 has 42 pin shapes on each rail against 51,
+which raises the current of each M9 pin by about a fifth. The static drop
+on the final compact layout was 1.71% on VDD and 2.01% (14.1 mV) on VSS at
+sign-off, inside the 3% limit (21 mV), against 2.13% on the worse rail of
+release 2.0, so no strap was added. Sign-off's grid check found every
+supply pin of the cells, register files and PHY macros on its net.
+
+The clock tree keeps its leads: the register files 55 ps and the PHY's pin
+90 ps ahead of the mean register arrival (section 6), set again by the ECO
+stage on the extracted compact layout. The narrower die shortens the tree,
+and the mean arrival and the leads reached are given in the Integration
+Notes, section 11.
+
 8 Power grid
 ============
 
@@ -399,6 +490,20 @@ The grid has M1 and M2 follow-pin rails, M5 and M6 straps over the logic and
 SRAMs, and an M8 and M9 mesh whose M9 straps are the block's VDD and VSS
 pins. M7 carries signals, so the grid crosses it only in via stacks. The
 SRAM supply pins on M4 are joined from M5.
+
+The straps are listed below. Each pitch holds one VDD and one VSS strap,
+and both outlines use the same grid from the core's south-west corner.
+
+=====  ==========  =============  ===========  ==================================
+Layer  Direction   Width (um)     Pitch (um)   Role
+=====  ==========  =============  ===========  ==================================
+M1     horizontal  0.018          0.270 rows   follow-pin rails
+M2     horizontal  0.018          0.270 rows   follow-pin rails
+M5     vertical    0.120          2.7          straps over logic and register files
+M6     horizontal  0.288          5.4          straps, joined to M9 in via stacks
+M8     horizontal  1.600          27.0         mesh, between the M6 pairs
+M9     vertical    1.600          13.5         mesh and block supply pins
+=====  ==========  =============  ===========  ==================================
 
 The PHY macro's supply pins are horizontal M4 strips along its two long
 edges, parallel to M6, so no regular M6 strap can reach them through the
@@ -592,6 +697,25 @@ Cell area after layout (um2)       9,308.6       9,321.2
 SLVT share of cells                2.5%          2.3%
 =================================  ============  ============
 
+
+10.6 Sizes of the compact outline
+---------------------------------
+
+The compact derivative lays out the release 2.0 synthesis. Its sizes are
+given below against release 2.0, from the recorded sign-off runs of both
+layouts (run record Release 2.1, section 3).
+
+=================================  ============  ============
+Size                               5:3 (2.0)     4:3 (2.1)
+=================================  ============  ============
+Cells at synthesis                 52,201        52,201
+Cells placed, with scan and tree   60,762        60,831
+Clock tree buffers                 1,097         1,164
+Cell area after layout (um2)       9,321.2       9,311.7
+Placed utilization of the core     54.9%         66.5%
+SLVT share of cells                2.3%          2.7%
+Signal wire (um)                   568,868       561,840
+=================================  ============  ============
 
 11 Protocol models
 ==================

@@ -69,6 +69,15 @@ ECO spares 2           ECO on extraction     -485.3    --        +75.0      --  
 2.0 cells held         sign-off, timing      -1.4      -1.4      +10.7      --              --         --
 2.0 final, 833 ps      finish, extracted     +27.4     0         +10.0      --              0 router   9,488
 2.0 final, 833 ps      sign-off, full        +25.7     0         +9.8       --              0          9,321
+2.1 trial A            detailed placement    -168.8    -2,030.1  +3.7       --              --         8,782
+2.1 trial A            global route          +24.2     0         +10.9      74 tracks       --         9,495
+2.1 trial A            finish, extracted     +17.5     0         +10.7      --              0 router   --
+2.1 trial A            sign-off, full        +25.5     0         +10.6      --              0          9,309
+2.1 trial B            global route          +22.1     0         +11.1      66 tracks       --         9,484
+2.1 trial B            finish, extracted     +17.3     0         +11.6      --              0 router   --
+2.1 trial C            global route          +22.9     0         +11.7      62 tracks       --         9,470
+2.1 trial C            finish, extracted     +23.0     0         +10.5      --              0 router   --
+2.1 final (trial B)    sign-off, full        +24.9     0         +11.1      --              0          9,312
 =====================  ====================  ========  ========  =========  ==============  =========  ==========
 
 The ECO rows on extraction give the worst setup and hold slack at the six
@@ -106,6 +115,13 @@ second row holds every placed cell in the finish stage's hold repairs, and
 the final layout adds the repair's padding limit (commit cddb956). The
 sign-off timing rows ran only the timing checks. The flow's area rows
 include tap and tie cells, which sign-off leaves out.
+The rows of release 2.1 (23 December 2026, build folder ``build/compact``,
+variants ``base``, ``d120`` and ``g32``) are recorded in ``compact.rst``:
+trial A is the flow of commit d010282 in the compact outline, trial B adds
+the tree's 120 um cluster span (commit 6778888) and is the final layout,
+and trial C copies the clock gates for every 32 registers. Overflow counts
+the global-route tracks over capacity at the end of global routing. Trial
+A's sign-off failed only on the standard-cell power goal.
 
 2 Records
 =========
@@ -116,7 +132,8 @@ clocks, cell growth, spare cells and the three-cycle issue test in
 ``closure.rst``, the clock gate copies and the setup margin in
 ``clock_gates.rst``, the power and area recovery of release 1.3 in
 ``recovery.rst``, the 833 ps speed grade of release 2.0 in
-``speed_grade.rst``, and the releases in ``release.rst``. The survivors of
+``speed_grade.rst``, the compact derivative of release 2.1 in
+``compact.rst``, and the releases in ``release.rst``. The survivors of
 the mutant draw with seed 1221 and the bench parts that catch them are
 recorded in ``mutants.rst``.
 
@@ -182,7 +199,10 @@ section 4). Release 2.0 replaced them with those of its 833 ps layout
 (the same command on the build of commit 0e24b0f, 22 December 2026; run
 record Release 2.0, section 3). The rows of ``wdp-eco`` stay as release 1.2's
 figures; the configuration that compared them left the mainline with the
-ECO path.
+ECO path. The rows of ``wdp-compact`` come from the layout of release 2.1
+(``make LAYOUT=compact signoff SIGNOFF_ARGS=--record`` on the build of
+commit 6778888, 23 December 2026; run record Release 2.1, section 3), and
+left the rows of ``wdp`` unchanged.
 
 5 Sign-off from a clean checkout
 ================================

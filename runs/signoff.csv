@@ -17,6 +17,24 @@ wdp,setup_slack_ns,0.025693
 wdp,synth_cells,52201
 wdp,timed_endpoints,64282
 wdp,wire_length_um,568868
+wdp-compact,bench_drain_bursts_per_cycle,0.5
+wdp-compact,bench_ingress_bursts_per_cycle,1
+wdp-compact,bench_mixed_ingress_bursts_per_cycle,0.883
+wdp-compact,bench_read_latency_cycles,5
+wdp-compact,bench_write_latency_cycles,5
+wdp-compact,cell_area_um2,9311.74
+wdp-compact,cell_power_mw,19.5721
+wdp-compact,core_area_um2,25871.4
+wdp-compact,die_area_um2,26579.7
+wdp-compact,excepted_endpoints,0
+wdp-compact,exceptions,2
+wdp-compact,hold_slack_ns,0.011133
+wdp-compact,period_ns,0.833
+wdp-compact,power_mw,146.372
+wdp-compact,setup_slack_ns,0.024899
+wdp-compact,synth_cells,52201
+wdp-compact,timed_endpoints,64282
+wdp-compact,wire_length_um,561840
 wdp-eco,bench_drain_bursts_per_cycle,0.5
 wdp-eco,bench_ingress_bursts_per_cycle,1
 wdp-eco,bench_mixed_ingress_bursts_per_cycle,0.883

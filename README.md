@@ -9,52 +9,60 @@ LPDDR5X-8533 grade at 1.067 GHz (937 ps). Each channel checks and corrects
 burst held in four 64x64 register files, and sends each issued burst to its
 PHY DFI data-path macro with a (136,128) link code per byte lane on DMI.
 Read bursts come back link-checked, corrected and folded into the fabric
-code. The block has 52,201 cells at synthesis and 60,762 placed (release
-2.0, recorded sign-off run), 18 SRAMs and two PHY black boxes, one clock
-and a 32-bit register port.
+code. The block has 52,201 cells at synthesis (release 2.0 synthesis, both
+layouts), 18 SRAMs and two PHY black boxes, one clock and a 32-bit register
+port. It is built in two outlines from the same netlist: release 2.0 in
+the 5:3 outline and its compact derivative, release 2.1, in an outline of
+about 4:3.
 
-![Release 2.0 layout: register files, PHY macros on the south edge, clock wires](runs/speed_grade.png)
+![Release 2.0 (left, 230.6 x 139.3 um) and release 2.1 (right, 190.8 x 139.3 um) at the same scale: register files, PHY macros on the south edge, clock wires](runs/compact_small.png)
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 closes the release 1.3 function, pins, outline and bench at
-833 ps, with the same uncertainty, derates and port budgets. The RTL is
-unchanged. Synthesis and repair at the new clock closed every path that the
-release 1.3 layout would have failed; the one miss of the unchanged flow
-came from the hold repair on the routed layout, which made a port path's
-buffer a delay cell, and that repair now only adds delay cells where hold
-misses its margin (`runs/speed_grade.rst`, sections 1 and 2).
+Release 2.1 lays the release 2.0 netlist, pins, pin order, modes, bench
+and constraints out in a die of 190.782 x 139.320 um, 39.852 um narrower,
+at 64.01% starting utilization, for a narrower slot in the chip. Release
+2.0 stays as released and rebuilds byte for byte from the same checkout.
+One set of scripts builds both: `make` builds release 2.0 and `make
+LAYOUT=compact` the derivative, each with its own settings, build folder,
+hand-off views and sign-off configuration (`signoff/wdp.toml`,
+`signoff/wdp_compact.toml`). The floorplan, its trials and its closure are
+recorded in `runs/compact.rst`; the Design Plan, section 7.3, derives the
+outline, and the Integration Notes, section 11, say what the chip does
+differently.
 
-The figures below come from `make signoff SIGNOFF_ARGS=--record` on the
-build of commit 0e24b0f (`runs/signoff.csv`, `runs/speed_grade.rst`,
-section 3), which ended SIGNOFF PASS with 29 checks passed and every own
-check passed; release 1.3's come from its recorded run.
+The figures below come from the recorded sign-off runs of both layouts:
+release 2.0 from `make signoff SIGNOFF_ARGS=--record` on the build of
+commit 0e24b0f (`runs/speed_grade.rst`, section 3), release 2.1 from `make
+LAYOUT=compact signoff SIGNOFF_ARGS=--record` on the build of commit
+6778888 (`runs/compact.rst`, section 3), both in `runs/signoff.csv`. Both
+ended SIGNOFF PASS, and every own check passed.
 
-| Figure | Goal | Release 1.3 (937 ps) | Release 2.0 (833 ps) |
+| Figure | Goal | Release 2.0 (5:3) | Release 2.1 (4:3) |
 |---|---|---|---|
-| Period in `func` | at most 833 ps | 937 ps | 833 ps |
-| Setup slack at SS | at least 0 | +46.1 ps | +25.7 ps |
-| Hold slack at SS and FF | at least 0 | +11.0 ps | +9.8 ps |
-| Power at the workload (`power_mw`) | at most 150 mW | 139.9 mW | 146.0 mW |
-| Standard cells (`power_mw - macro_power_mw`) | at most 20.0 mW | 17.1 mW | 19.2 mW |
-| Cell area (`cell_area_um2`) | at most 9,600 um2 | 9,308.6 um2 | 9,321.2 um2 |
+| Die area (`die_area_um2`) | at most 32,132 (2.0), 26,700 (2.1) | 32,131.9 um2 | 26,579.7 um2 |
+| Starting utilization (own floorplan check) | 50 to 56% (2.0), 63 to 65% (2.1) | 52.85% | 64.01% |
+| Period in `func` | at most 833 ps | 833 ps | 833 ps |
+| Setup slack at SS | at least 0 | +25.7 ps | +24.9 ps |
+| Hold slack at SS and FF | at least 0 | +21.4 ps SS, +9.8 ps FF | +31.0 ps SS, +11.1 ps FF |
+| Power at the workload (`power_mw`) | at most 150 mW | 146.0 mW | 146.4 mW |
+| Standard cells (`power_mw - macro_power_mw`) | at most 20.0 mW | 19.2 mW | 19.6 mW |
+| Cell area (`cell_area_um2`) | at most 9,600 um2 | 9,321.2 um2 | 9,311.7 um2 |
+| Static IR drop, worse rail | at most 3% (21 mV) | 2.13% (14.9 mV) | 2.01% (14.1 mV) |
+| SLVT share (own design-figures check) | at most 25% of cells | 2.3% | 2.7% |
+| Placed cells | about 50,000 (limit 100,000) | 60,762 | 60,831 |
+| Signal wire | reported | 568,868 um | 561,840 um |
 
-The same layout draws 140.1 mW at 937 ps (`make power-periods`). The block
-LEF is byte for byte that of release 1.3; the netlist, timing views, SPEF
-and GDS are new (Integration Notes, section 11). Release 2.0 is the commit
-tagged `v2.0` (bac5dc5). Its release run, `make signoff
-SIGNOFF_ARGS=--release` on a clean checkout of that commit (23.5 minutes
-from an empty build folder), ended SIGNOFF PASS with 30 checks passed,
-every own check passed, and all 15 hand-off views equal to those of the
-recorded build byte for byte (`runs/release.rst`, section 1, added after
-the tag).
+RELEASE_RUN_21
 
 ## Targets and results
 
 The table holds each target of the specification against the measured
 figure of the release 2.0 layout, from the recorded sign-off run of the
 build of commit 0e24b0f (`runs/signoff.csv`, `runs/speed_grade.rst`,
-section 3) and the project's own checks on that layout. Figures that rest
+section 3) and the project's own checks on that layout. The release 2.1
+layout meets every one of them as well (table above, `runs/compact.rst`,
+section 3), with its own outline. Figures that rest
 on the typical-only register-file views (their timing, power and IR drop)
 are estimates.
 
@@ -81,8 +89,20 @@ are estimates.
 The RTL was frozen at commit aed42b8 and changed after the freeze for a
 failing test, for the release 1.2 check (folded into `rtl/` in release
 1.3) and for the clock gating of release 1.3 (`runs/README.rst`, section
-3). Release 2.0 changed no RTL. The items below stay open or are known
-limits.
+3). Releases 2.0 and 2.1 changed no RTL. The items below stay open or are
+known limits.
+
+- Release 2.1 meets the standard-cell power goal with 0.43 mW to spare. Its
+  tree takes a wider sink cluster span than the tree builder's own, chosen
+  on the layout tool's power report with sign-off's activity
+  (`runs/compact.rst`, section 2.3).
+- The release 2.1 global route left 66 tracks over capacity (50 in release
+  2.0), all horizontal, 29 of them in the north band where the interleaved
+  buses cross between the halves; detailed routing cleared them. The
+  congestion picture of the record is the placement's estimate, since the
+  picture tool reads no global routes.
+- The RTL check of the release 2.1 layout leaves 1,323 of 47,543 compare
+  points to random cycles, for the cause given below for release 2.0.
 
 - The RTL check of the release 2.0 layout proved all but 1,317 of 47,543
   compare points; those, behind the ECC parity trees, rest on 20,000
@@ -137,6 +157,41 @@ limits.
 
 ## Earlier releases
 
+### Release 2.0
+
+Release 2.0 closes the release 1.3 function, pins, outline and bench at
+833 ps, with the same uncertainty, derates and port budgets. The RTL is
+unchanged. Synthesis and repair at the new clock closed every path that the
+release 1.3 layout would have failed; the one miss of the unchanged flow
+came from the hold repair on the routed layout, which made a port path's
+buffer a delay cell, and that repair now only adds delay cells where hold
+misses its margin (`runs/speed_grade.rst`, sections 1 and 2).
+
+The figures below come from `make signoff SIGNOFF_ARGS=--record` on the
+build of commit 0e24b0f (`runs/signoff.csv`, `runs/speed_grade.rst`,
+section 3), which ended SIGNOFF PASS with 29 checks passed and every own
+check passed; release 1.3's come from its recorded run.
+
+| Figure | Goal | Release 1.3 (937 ps) | Release 2.0 (833 ps) |
+|---|---|---|---|
+| Period in `func` | at most 833 ps | 937 ps | 833 ps |
+| Setup slack at SS | at least 0 | +46.1 ps | +25.7 ps |
+| Hold slack at SS and FF | at least 0 | +11.0 ps | +9.8 ps |
+| Power at the workload (`power_mw`) | at most 150 mW | 139.9 mW | 146.0 mW |
+| Standard cells (`power_mw - macro_power_mw`) | at most 20.0 mW | 17.1 mW | 19.2 mW |
+| Cell area (`cell_area_um2`) | at most 9,600 um2 | 9,308.6 um2 | 9,321.2 um2 |
+
+The same layout draws 140.1 mW at 937 ps (`make power-periods`). The block
+LEF is byte for byte that of release 1.3; the netlist, timing views, SPEF
+and GDS are new (Integration Notes, section 12). Release 2.0 is the commit
+tagged `v2.0` (bac5dc5). Its release run, `make signoff
+SIGNOFF_ARGS=--release` on a clean checkout of that commit (23.5 minutes
+from an empty build folder), ended SIGNOFF PASS with 30 checks passed,
+every own check passed, and all 15 hand-off views equal to those of the
+recorded build byte for byte (`runs/release.rst`, section 1, added after
+the tag).
+
+
 ### Release 1.3
 
 Release 1.3 builds the release 1.2 function again with less power and
@@ -170,7 +225,7 @@ of commit 99004ee) missed the area goal with 9,677.5 um2 after three
 attempts, and its release run failed on that goal alone (`runs/release.rst`,
 section 3); the smaller gates met it (`runs/recovery.rst`, sections 2.9
 and 3). The block LEF is byte for byte that of release 1.2; the netlist,
-timing views, SPEF and GDS are new (Integration Notes, section 11).
+timing views, SPEF and GDS are new (Integration Notes, section 13).
 
 Release 1.3 is the commit tagged `v1.3` (ddb6a36). Its release run, `make
 signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit (24.6
@@ -252,8 +307,8 @@ the macros as black boxes.
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | layout settings and hooks (floorplan, macros, pins, power grid, scan, ties, clock tree, spares, routing, views) |
 | `scripts/` | pin order, floorplan and hand-off checks, cell classes, the project's own sign-off checks |
-| `signoff/` | the sign-off configuration (`wdp.toml`, with the release 2.0 goals), locked limits and the list of open items |
-| `release/` | the released block LEF (unchanged since release 1.1), Liberty models and spare list of release 2.0 |
+| `signoff/` | the sign-off configurations (`wdp.toml` for release 2.0 and `wdp_compact.toml` for release 2.1, both including `wdp_common.toml`), locked limits and the list of open items |
+| `release/` | the released block LEF (unchanged since release 1.1), Liberty models and spare list of release 2.0, and in `release/compact/` those of release 2.1 |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names a tool: synthesis script, make include, equivalence driver, versions |
 
@@ -264,11 +319,14 @@ is a required tool: only its verdict SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | specification tables, reference model tests, bench, coverage and mutants, four-state bench, flow through placement with its checks, equivalence, early sign-off |
+| `make ci` (run by `.ci/run`) | specification tables, reference model tests, bench, coverage and mutants, four-state bench, and for each layout the flow through placement with its checks, equivalence and early sign-off |
 | `make model` | the protocol models, outside CI |
 | `make signoff` | builds the layout from a clean checkout to GDS, writes the hand-off views, and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) |
+| `make LAYOUT=compact ...` | any layout target for the release 2.1 derivative, in `build/compact` (`make LAYOUT=compact signoff` signs it off under `signoff/wdp_compact.toml`) |
+| `make grt`, `make class-paths-grt` | the flow up to global routing, and the worst path of each class on its routes |
+| `make layout-pair` | both final layouts at the same scale, with their density and congestion maps |
 | `make gate-enables`, `make final-picture` | the register-file clock gates' enable slack at SS at each gate's own clock arrival, and pictures of the final layout |
-| `make handoff`, `make handoff-checks` | the hand-off views and manifest under `build/handoff/`, and their checks against the layout |
+| `make handoff`, `make handoff-checks` | the hand-off views and manifest under `build/handoff/` (`build/compact/handoff/` for release 2.1), and their checks against the layout |
 | `make cell-classes`, `make path-clocks`, `make class-paths` | cells by class at each stage, the clocks of the worst paths, and the worst path of each path class |
 | `make power-periods` | workload power of the final layout at 833 and 937 ps, from the activity of the last sign-off run |
 

@@ -462,8 +462,9 @@ SIGNOFF_ARGS        ?=
 
 # The PHY views are generated again, so that sign-off holds the committed
 # ones to the generator's output, and the released block views to the
-# hand-off views.
-REBUILT_DIR         := $(WDP_ROOT)/build/rebuilt
+# hand-off views. Each layout has its own copy, so that both can be signed
+# off at once.
+REBUILT_DIR         := $(WDP_ROOT)/$(LAYOUT_BUILD)/rebuilt
 
 .PHONY: signoff rebuilt-views
 rebuilt-views:

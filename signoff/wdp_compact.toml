@@ -56,14 +56,15 @@ max    = 9600
 #  Generated views
 # ------------------------------------------------------------
 
-# views/gen_phy_views.py writes the PHY views again under build/rebuilt.
+# views/gen_phy_views.py writes the PHY views again under
+# build/compact/rebuilt.
 [[rebuilt]]
 committed = "views/phy_dfi_dp*.lib"
-built     = "build/rebuilt/views/phy_dfi_dp*.lib"
+built     = "build/compact/rebuilt/views/phy_dfi_dp*.lib"
 
 [[rebuilt]]
 committed = "views/phy_dfi_dp.lef"
-built     = "build/rebuilt/views/phy_dfi_dp.lef"
+built     = "build/compact/rebuilt/views/phy_dfi_dp.lef"
 
 # The released views of the derivative, rebuilt by make LAYOUT=compact
 # handoff

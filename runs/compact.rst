@@ -48,8 +48,8 @@ other's bars, and the design figures' self-test fails each under a
 
 Each trial ran the whole flow, trial A on 8 layout threads and trials B and
 C on 4 in flow variants of their own (B rebuilt on 8 gave the same final
-DEF), and was judged at placement and global route against release 2.0, which was
-rebuilt from the same flow (commit d010282) with its released DEF. The
+DEF), and was judged at placement and global route against release 2.0,
+which was rebuilt from the same flow (commit d010282) with its released DEF. The
 layout tool's figures with the flow SDC are listed below. The placement
 slack is timed with ideal clocks before the tree, and the north input paths
 set it in both outlines.
@@ -81,7 +81,7 @@ release 2.0 and 66 in trial B, all on the horizontal layers: 23 beside the
 queue row, 14 over the merge-buffer row and 29 in the north band, where
 the byte-interleaved buses of each channel cross to the other half. The
 detailed router cleared all of them in every trial, with no marker left.
-The congestion estimate of section 4 shows the north band as the busiest
+The congestion estimate of section 3.5 shows the north band as the busiest
 area of both outlines.
 
 The workload power row is ``make power-periods`` at 833 ps, Liberty's
@@ -103,7 +103,8 @@ and every locked limit, but missed the standard-cell power goal:
    figures: ... die_area_um2=26580 cell_area_um2=9309.1 wire_length_um=5.6183e+05
    power_mw=147.02 period_ns=0.833 setup_slack_ns=0.025455 hold_slack_ns=0.010577
 
-Cause. Against release 2.0 (19.16 mW), the 1.06 mW came from the clock tree:
+Cause. Against release 2.0 (19.16 mW), 0.98 of the 1.06 mW came from the
+clock tree:
 its buffers drew 5.55 mW against 4.57 mW in sign-off's per-instance power,
 with 1,323 buffers against 1,097, while the clock gates, flops and hold
 cells drew the same or less. The gated branches had the same buffers in
@@ -130,7 +131,7 @@ span 120 um and cluster size 24     1,120          --        400.1-429.7      9.
 release 2.0 with span 120 um        1,147          --        333.8-349.7      9.37
 ==================================  =============  ========  ===============  ============
 
-A smaller cluster size saved the most but made the tree 90 ps longer, with
+A cluster size of 30 saved the most but made the tree 90 ps longer, with
 more variation on every clock path, so it was not used. A span of 120 um
 gave the same tree as any span from 90 um up, and release 2.0's own span
 stays, because its tree is better than with 120 um. Trial B takes the 120 um
@@ -153,8 +154,8 @@ it was not kept.
 The final layout is trial B, built by the flow of commit 6778888 on 8
 layout threads, synthesis to GDS in about 2 minutes. The next commit,
 which sets the compact placement density to the 63% that the placer had
-taken, gave the same final DEF (sha256 2593310c...) when rebuilt. ``make LAYOUT=compact signoff
-SIGNOFF_ARGS=--record`` on that build on 23 December 2026 gave SIGNOFF
+taken, gave the same final DEF (sha256 2593310c...) when rebuilt.
+``make LAYOUT=compact signoff SIGNOFF_ARGS=--record`` on that build on 23 December 2026 gave SIGNOFF
 PASS and wrote the rows of ``wdp-compact`` in ``runs/signoff.csv``, and
 every own check passed:
 
@@ -178,11 +179,11 @@ every own check passed:
    ...
    own checks: all passed
 
-The run took 20 minutes 45 seconds. While it ran, a picture target that
-called make again without the option that holds synthesis back rebuilt
-the synthesis and both layouts in the build folder, with the same netlist
-and the same final DEFs (sha256 3d9dda06... and 2593310c...), so the run
-read the same files. The release run (run record Releases, section 1)
+The run took 20 minutes 45 seconds. While it ran, a picture target
+rebuilt the synthesis and both layouts in the same build folder, because a
+make file had been edited after the synthesis. The rebuild gave the same
+synthesis netlist (sha256 3d9dda06...) and the same final DEFs (9fd9dab0...
+and 2593310c...), so the run read files of the same content. The release run (run record Releases, section 1)
 repeats it from a clean checkout.
 
 The figures against release 2.0 (run record Release 2.0, section 3) are

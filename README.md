@@ -53,7 +53,12 @@ ended SIGNOFF PASS, and every own check passed.
 | Placed cells | about 50,000 (limit 100,000) | 60,762 | 60,831 |
 | Signal wire | reported | 568,868 um | 561,840 um |
 
-RELEASE_RUN_21
+Release 2.1 is the commit tagged `v2.1`. Its release run, `make signoff
+SIGNOFF_ARGS=--release` and `make LAYOUT=compact signoff
+SIGNOFF_ARGS=--release` on a clean checkout of that commit, is recorded in
+`runs/release.rst`, section 1, added after the tag. Release 2.0 is the
+commit tagged `v2.0` (bac5dc5); its layout and views rebuild byte for byte
+from the release 2.1 checkout.
 
 ## Targets and results
 

@@ -430,6 +430,7 @@ each carries about 5.0 mA on average at the workload against 4.1 mA in
 release 2.0. The figures come from the recorded sign-off run of the
 derivative (run record Release 2.1, section 3).
 
+
 12 Release 2.0 for the integrator
 =================================
 

@@ -447,9 +447,9 @@ Beside the merge-buffer row  33.4        23.4        ingress, merge and tracker 
 Outside the macro, its halo and the two rows, a half keeps
 94.3 x 137.2 - 68 x 34 - 56.1 x 33.6 - 47.6 x 28.0 = about
 7,400 um\ :sup:`2`. Placement starts from about 4,390 um\ :sup:`2` of cells
-a half (8,782 um\ :sup:`2` at the end of placement), 59% of that area, so
-the placer's target density is 63% in this outline against 60% in the 5:3
-outline. Repair then brings the cells to about 4,660 um\ :sup:`2` a half,
+a half (8,782 um\ :sup:`2` at the end of placement), 59% of that area. The
+placer's target density is 63% in this outline, the lowest uniform density
+that its free area allows, against 60% in the 5:3 outline. Repair then brings the cells to about 4,660 um\ :sup:`2` a half,
 63% of the free area against 46%. Channel 0 also holds the register block
 and the clock, reset and scan entry in its west columns, so it is denser
 than channel 1. The placement density map, the congestion estimate and the
@@ -482,6 +482,7 @@ The clock tree keeps its leads: the register files 55 ps and the PHY's pin
 stage on the extracted compact layout. The narrower die shortens the tree,
 and the mean arrival and the leads reached are given in the Integration
 Notes, section 11.
+
 
 8 Power grid
 ============
@@ -716,6 +717,7 @@ Placed utilization of the core     54.9%         66.5%
 SLVT share of cells                2.3%          2.7%
 Signal wire (um)                   568,868       561,840
 =================================  ============  ============
+
 
 11 Protocol models
 ==================

@@ -2,7 +2,98 @@
 Releases
 ========
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 is the commit tagged ``v2.1`` (commit c372d9f): release 2.0
+and its compact derivative, built from one checkout. ``make signoff
+SIGNOFF_ARGS=--release`` (configuration ``wdp``) and ``make LAYOUT=compact
+signoff SIGNOFF_ARGS=--release`` (configuration ``wdp-compact``) were run
+once each in a fresh clone of that commit, beside the lock folder, with an
+empty build folder, on 23 December 2026 (8 layout threads, sign-off ``-j
+8``). ``make synth`` ran first (11 s), and the two targets then ran side by
+side, each building its layout to GDS and its hand-off views and running
+the sign-off and the project's own checks. Their wall times were 1,731 s
+(28.9 minutes) for release 2.0 and 1,907 s (31.8 minutes) for the
+derivative, 1,923 s for the whole run. Both verdicts are SIGNOFF PASS
+under the release bars, and every own check passed:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 4 s
+   PASS  rtl          7 of 7 items passed, 531 s
+   PASS  power        3 of 3 items passed, 725 s
+   PASS  ir           2 of 2 items passed, 968 s
+   PASS  drc          3 of 3 items passed, 1242 s
+   PASS  sdc          20 of 20 items passed, 1521 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... die_area_um2=32132 cell_area_um2=9321.2 power_mw=145.98
+   period_ns=0.833 setup_slack_ns=0.025693 hold_slack_ns=0.009805 cell_power_mw=19.161
+   SIGNOFF PASS wdp: 30 passed; not applicable: frozen, antenna, levels, faults
+   ...
+   own checks: all passed
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      9 of 9 items passed, 4 s
+   PASS  power        3 of 3 items passed, 597 s
+   PASS  rtl          7 of 7 items passed, 674 s
+   PASS  ir           2 of 2 items passed, 772 s
+   PASS  drc          3 of 3 items passed, 1018 s
+   PASS  sdc          20 of 20 items passed, 1704 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... die_area_um2=26580 cell_area_um2=9311.7 power_mw=146.37
+   period_ns=0.833 setup_slack_ns=0.024899 hold_slack_ns=0.011133 cell_power_mw=19.572
+   SIGNOFF PASS wdp-compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   ...
+   own checks: all passed
+
+The goals of each configuration passed: for release 2.0 those of run record
+Release 2.0, and for the derivative a die of 26,579.7 um2 against 26,700,
+the period of 0.833 ns, 146.4 mW against 150, 19.57 mW for the standard
+cells against 20.0 and 9,311.7 um2 of cells against 9,600. The rebuilt
+check held ``release/`` and ``release/compact/`` and the PHY views to the
+views just built, and the record check held each run's figures to its rows
+of ``runs/signoff.csv`` (20 of 20 each). Four checks did not apply in
+either run: ``frozen``, ``antenna``, ``levels`` and ``faults``. The RTL
+check's note leaves 1,317 (release 2.0) and 1,323 (derivative) of 47,543
+compare points to 20,000 random cycles (run record Release 2.0, section
+3.4). The DRC deck ran on 68 of 336 windows of release 2.0 and on 56 of 280
+of the derivative, with the register files and PHY macros as black boxes.
+``make handoff-checks`` and ``make LAYOUT=compact handoff-checks`` in the
+same clone afterwards passed (``check_lef``, and ``check_liberty`` flat and
+model at SS and FF, at 833 ps).
+
+Release 2.0 rebuilt byte for byte: its final DEF (9fd9dab0...), database
+(405a6dec...) and all 15 hand-off views equal the manifest of section 2.
+The derivative's final DEF (2593310c...), database (7094380c...) and all 15
+views equal those of the recorded build of run record Release 2.1, section
+3. The derivative's manifest:
+
+=====================  =========  ================================================================
+File                   Bytes      SHA-256
+=====================  =========  ================================================================
+``phy_dfi_dp.lef``     94021      af83efdf0830a3cb3c28e9ac31206013553823200a3211588c509d0d45d8752b
+``phy_dfi_dp_ff.lib``  9477       3e282d949817b3e6c0930dffa7a81a85993d5c7ac014735f42365ad9d0b3b762
+``phy_dfi_dp_ss.lib``  9540       f41357f78750bf6e35200abb3a209f1e6c1d517b910b680ffd10342a246de951
+``phy_dfi_dp_tt.lib``  9517       02e9352982449d4bb9bfd061938d06d8779858631115bccfb89921f170ce65a6
+``pin_order.txt``      35629      81656681d07fe9a0f9757d6525862fd08b2a697f43fb8868ae6103d243df2b32
+``spare_cells.txt``    46115      44078046aa90beb8d6a3f7d7ef96c6c59979b4457eb16b296078fea91a44e231
+``wdp.gds``            95556276   f64d9ea960b7317ce921898aba505754645c6c48dafc68750402fe2c7d06b88e
+``wdp.lef``            322496     5941666b9b1b74d677e251b5d597a43c6632ab4e682305e8557ed6064f1617ea
+``wdp.spef``           80058308   15d3627fdc70be74d8f97db78e19d0301a87b8724399a4aa20a25d46677d7d1d
+``wdp.v``              13039925   e53373798179d3b4e2a0572d383f19b65de452d45e6825a6a7eb300a1ff81e55
+``wdp_ff.lib``         3978557    21e361a6b1a4a82f950d7d6d8ee226db024eab4b1f178b2e0bd4e538ecfb2bb7
+``wdp_func.sdc``       639104     105668ded6f18d404efac0a96e28552ba39b14d9a3450e9d755b876aa36740bb
+``wdp_shift.sdc``      639106     00f26c195f3f3718240b55a94f23d78b4eb1e4ee6e8cb1f2e67d47a275e44920
+``wdp_ss.lib``         3923477    23cab94e518b2c55afbc9e553c7d9713d5d1a59da4bd792a52ad8bd5343bb953
+``wdp_tt.lib``         4040335    42a1a874d6392466827304c38dcbbfec44cf3f59e2914bf7a46e61d61ec1adb7
+=====================  =========  ================================================================
+
+
+2 Release 2.0
 =============
 
 Release 2.0 is the commit tagged ``v2.0`` (commit bac5dc5), the 833 ps
@@ -81,7 +172,7 @@ the same final DEF and the same 15 views. It was moved because
 the tool include (commits 1d85a04 and 1907b89).
 
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is the commit tagged ``v1.3`` (commit ddb6a36). ``make signoff
@@ -151,12 +242,12 @@ File                   Bytes      SHA-256
 The block LEF (d8c3faaf...) is the file of releases 1.1 and 1.2.
 
 
-3 Release 1.3, first candidate
+4 Release 1.3, first candidate
 ==============================
 
 This section records the first release 1.3 candidate, commit a6c98b3,
 which carried the tag ``v1.3`` until the area goal was met; release 1.3
-is the commit of section 2.
+is the commit of section 3.
 
 ``make signoff SIGNOFF_ARGS=--release`` was run once in a fresh clone of
 the commit a6c98b3, beside the lock folder, with an empty
@@ -213,10 +304,10 @@ File                   Bytes     SHA-256
 =====================  ========  ================================================================
 
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Run
+5.1 Run
 -------
 
 Release 1.2 is the commit tagged ``v1.2`` (commit 7a918bb). ``make signoff
@@ -257,7 +348,7 @@ gave SHA-256 4d584ab6... as in every rebuild since. The ECO layout is byte
 for byte that of the recorded run of commit f8c3e9c (run record ECO,
 section 6).
 
-4.2 Hand-off views
+5.2 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views of the ECO layout below with their
@@ -294,14 +385,14 @@ block LEF is byte for byte that of release 1.1 (SHA-256 d8c3faaf...).
     build/handoff/wdp_ss.lib              3864659  64d1785e14a8870252cb02f9ff6cc77586dd8483d02e55eb06c084bc2ea0e66b
     build/handoff/wdp_tt.lib              3943950  8f320ab37b5871e62c275f143db2942dac6a8147942b8af294788310e10e449b
 
-The release 1.1 manifest (section 5.2) still carries the GDS
+The release 1.1 manifest (section 6.2) still carries the GDS
 checksum of a file with its write time in it, which no rebuild reproduces.
 The hand-off checks (``make handoff-checks``) were run on these views in
 a scratch checkout of the same layout and passed (Integration Notes,
 section 9); they are not part of ``make signoff`` and were not run again
 in the release clone.
 
-4.3 Release bars
+5.3 Release bars
 ----------------
 
 No item was open: the only row of ``signoff/pending`` is the project's own
@@ -315,10 +406,10 @@ their LEF pins. Mutant 22 of the draw with seed 1221 still survives
 50.
 
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Run
+6.1 Run
 -------
 
 Release 1.1 is the commit tagged ``v1.1`` (commit c256287). ``make signoff
@@ -356,7 +447,7 @@ the block LEF that of release 1.0, although the 32 scan pins had moved
 with their chains' ends, so the README and the Integration Notes were
 corrected in commit c256287 and the release run was made again on it.
 
-5.2 Hand-off views
+6.2 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views below with their manifest. The LEF and
@@ -395,7 +486,7 @@ the 32 scan pins.
     wdp_ss.lib              3865036  8668bd94293541e09196d7dc595b0ba9e60bfbe6fcf2d964ac3c701783ca843a
     wdp_tt.lib              3943318  0b5ee88af87247234e6e01eec1892fbe95a02e271ab2a661071af188522246fe
 
-5.3 Release bars
+6.3 Release bars
 ----------------
 
 As in release 1.0, no item was open: the only row of ``signoff/pending`` is
@@ -406,10 +497,10 @@ apply. The DRC deck ran on 68 of the die's 336 windows and took the
 register files and PHY macros as black boxes at their LEF pins.
 
 
-6 Release 1.0
+7 Release 1.0
 =============
 
-6.1 Run
+7.1 Run
 -------
 
 Release 1.0 is the commit tagged ``v1.0`` (commit 0511f82). ``make signoff
@@ -443,7 +534,7 @@ layout repeats: its final DEF is byte for byte the closure run's (SHA-256
 3cffb0bb...), and sign-off's record check held the release run within 2%
 of ``runs/signoff.csv``, with the same figures.
 
-6.2 Hand-off views
+7.2 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views below with their manifest. The LEF and
@@ -482,7 +573,7 @@ extracted layout. The released LEF, Liberty models and spare list in
     wdp_ss.lib              3862184  f36fa4f9db2640ed4e507673a5ba984b4cd512638f5b2e8d1c75186f50903ab8
     wdp_tt.lib              3837623  c5c83471b3866ee51dadcbfb183cee833aac5ae337e8f157263ad1730e5d2b79
 
-6.3 Release bars
+7.3 Release bars
 ----------------
 
 With ``--release`` an open item fails the run, and none was open: the only

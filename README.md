@@ -53,12 +53,16 @@ ended SIGNOFF PASS, and every own check passed.
 | Placed cells | about 50,000 (limit 100,000) | 60,762 | 60,831 |
 | Signal wire | reported | 568,868 um | 561,840 um |
 
-Release 2.1 is the commit tagged `v2.1`. Its release run, `make signoff
-SIGNOFF_ARGS=--release` and `make LAYOUT=compact signoff
-SIGNOFF_ARGS=--release` on a clean checkout of that commit, is recorded in
-`runs/release.rst`, section 1, added after the tag. Release 2.0 is the
-commit tagged `v2.0` (bac5dc5); its layout and views rebuild byte for byte
-from the release 2.1 checkout.
+Release 2.1 is the commit tagged `v2.1` (c372d9f). Its release run, `make
+signoff SIGNOFF_ARGS=--release` and `make LAYOUT=compact signoff
+SIGNOFF_ARGS=--release` side by side on a clean checkout of that commit
+(32 minutes from an empty build folder), ended SIGNOFF PASS for both
+configurations with 30 checks passed each, and every own check and
+hand-off check passed. Release 2.0 rebuilt from it with its final DEF and
+all 15 hand-off views byte for byte those of its release, and the
+derivative with those of its recorded build (`runs/release.rst`, section
+1, added after the tag). Release 2.0 is the commit tagged `v2.0`
+(bac5dc5).
 
 ## Targets and results
 
@@ -193,7 +197,7 @@ tagged `v2.0` (bac5dc5). Its release run, `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of that commit (23.5 minutes
 from an empty build folder), ended SIGNOFF PASS with 30 checks passed,
 every own check passed, and all 15 hand-off views equal to those of the
-recorded build byte for byte (`runs/release.rst`, section 1, added after
+recorded build byte for byte (`runs/release.rst`, section 2, added after
 the tag).
 
 
@@ -228,7 +232,7 @@ That run ended SIGNOFF PASS (29 checks passed), and every own check and
 hand-off check passed. A first release 1.3 candidate (commit a6c98b3, layout
 of commit 99004ee) missed the area goal with 9,677.5 um2 after three
 attempts, and its release run failed on that goal alone (`runs/release.rst`,
-section 3); the smaller gates met it (`runs/recovery.rst`, sections 2.9
+section 4); the smaller gates met it (`runs/recovery.rst`, sections 2.9
 and 3). The block LEF is byte for byte that of release 1.2; the netlist,
 timing views, SPEF and GDS are new (Integration Notes, section 13).
 
@@ -236,7 +240,7 @@ Release 1.3 is the commit tagged `v1.3` (ddb6a36). Its release run, `make
 signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit (24.6
 minutes from an empty build folder), ended SIGNOFF PASS with 30 checks
 passed, every own check passed, and all 15 hand-off views equal to those
-of the recorded build byte for byte (`runs/release.rst`, section 2).
+of the recorded build byte for byte (`runs/release.rst`, section 3).
 
 A checkout of `v1.2` still builds both of its layouts, but its lock check
 now fails there: the lock holds the release 1.2 bench in `tb/`, and that
@@ -264,7 +268,7 @@ views are new, and setup slack went from +56.5 to +54.2 ps. The ECO, its
 trials and its checks are recorded in `runs/eco.rst`. Release 1.2 is the
 commit tagged `v1.2`; its release run, `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of that commit, is recorded in
-`runs/release.rst` (section 4), added after the tag.
+`runs/release.rst` (section 5), added after the tag.
 
 ### Release 1.1
 

@@ -319,11 +319,25 @@ $(HANDOFF_DIR)/phy_dfi_dp%: $(WDP_ROOT)/views/phy_dfi_dp%
 include $(WDP_ROOT)/flow/handoff_checks.mk
 include $(WDP_ROOT)/flow/cell_classes.mk
 
+# ----------------------------------------------------------------------------
+#  Reports
+# ----------------------------------------------------------------------------
+
+# Pictures and reports read the results as they stand and build nothing,
+# so they list no result as a prerequisite: make would remake a result that
+# is older than its scripts, and a report would then start the flow.
+# $(call flow_inputs,TARGET,FILES) stops the recipe at the first missing file.
+flow_inputs = for file in $(2); do test -f $$file || { \
+    echo "$(1): FAIL $$file is missing, and this target only reads results"; exit 1; }; done
+
+FLOW_FINAL_TIMING   := $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.spef
+
 # Clock arrivals at both ends of the worst setup paths of the final layout
 PATHS_COUNT         ?= 12
 
 .PHONY: path-clocks
-path-clocks: $(FLOW_RESULTS)/6_final.def
+path-clocks:
+	$(call flow_inputs,path-clocks,$(FLOW_FINAL_TIMING))
 	PATHS_LIBS="$(FLOW_CELL_LIBS_SS) $(FLOW_MACRO_LIBS_SS)" PATHS_DB=$(FLOW_RESULTS)/6_final.odb \
 	PATHS_SPEF=$(FLOW_RESULTS)/6_final.spef PATHS_SDC=$(FLOW_FUNC_SDC) PATHS_COUNT=$(PATHS_COUNT) \
 	PATHS_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
@@ -334,7 +348,8 @@ path-clocks: $(FLOW_RESULTS)/6_final.def
 # Setup of the register-file clock gates' enables at SS, against each
 # gate's own clock arrival, on the extracted layout
 .PHONY: gate-enables
-gate-enables: $(FLOW_RESULTS)/6_final.def
+gate-enables:
+	$(call flow_inputs,gate-enables,$(FLOW_FINAL_TIMING))
 	PATHS_LIBS="$(FLOW_CELL_LIBS_SS) $(FLOW_MACRO_LIBS_SS)" PATHS_DB=$(FLOW_RESULTS)/6_final.odb \
 	PATHS_SPEF=$(FLOW_RESULTS)/6_final.spef PATHS_SDC=$(FLOW_FUNC_SDC) \
 	PATHS_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
@@ -345,7 +360,8 @@ gate-enables: $(FLOW_RESULTS)/6_final.def
 # Worst setup path of each path class of the final layout at SS, with the
 # reports in build/flow/class_paths
 .PHONY: class-paths
-class-paths: $(FLOW_RESULTS)/6_final.def
+class-paths:
+	$(call flow_inputs,class-paths,$(FLOW_FINAL_TIMING))
 	PATHS_LIBS="$(FLOW_CELL_LIBS_SS) $(FLOW_MACRO_LIBS_SS)" PATHS_DB=$(FLOW_RESULTS)/6_final.odb \
 	PATHS_SPEF=$(FLOW_RESULTS)/6_final.spef PATHS_SDC=$(FLOW_FUNC_SDC) PATHS_OUT=$(WDP_BUILD)/class_paths \
 	PATHS_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
@@ -355,8 +371,9 @@ class-paths: $(FLOW_RESULTS)/6_final.def
 
 # The same on the globally routed layout, to judge a floorplan
 .PHONY: class-paths-grt
-class-paths-grt: $(FLOW_RESULTS)/5_1_grt.odb
-	PATHS_LIBS="$(FLOW_CELL_LIBS_SS) $(FLOW_MACRO_LIBS_SS)" PATHS_DB=$< \
+class-paths-grt:
+	$(call flow_inputs,class-paths-grt,$(FLOW_RESULTS)/5_1_grt.odb)
+	PATHS_LIBS="$(FLOW_CELL_LIBS_SS) $(FLOW_MACRO_LIBS_SS)" PATHS_DB=$(FLOW_RESULTS)/5_1_grt.odb \
 	PATHS_SPEF= PATHS_SDC=$(FLOW_FUNC_SDC) PATHS_OUT=$(WDP_BUILD)/class_paths_grt \
 	PATHS_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl PLATFORM_DIR=$(ASAP7_DIR) \
 	    $(LAYOUT_RUN) $(WDP_ROOT)/scripts/class_paths.tcl > $(WDP_BUILD)/class_paths_grt.log 2>&1 || \
@@ -369,7 +386,8 @@ POWER_ACTIVITY      ?= $(WDP_ROOT)/build/signoff/$(LAYOUT_NAME)/activity/activit
 POWER_PERIODS_PS    ?= 833 937
 
 .PHONY: power-periods
-power-periods: $(FLOW_RESULTS)/6_final.def
+power-periods:
+	$(call flow_inputs,power-periods,$(FLOW_FINAL_TIMING))
 	test -f $(POWER_ACTIVITY) || { echo "power-periods: FAIL no activity file $(POWER_ACTIVITY)"; exit 1; }
 	POWER_LIBS="$(HANDOFF_LIBS_tt)" POWER_DB=$(FLOW_RESULTS)/6_final.odb POWER_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	POWER_SDC=$(FLOW_FUNC_SDC) POWER_LAYER_RC=$(WDP_ROOT)/flow/layer_rc.tcl POWER_ACTIVITY=$(POWER_ACTIVITY) \
@@ -430,20 +448,19 @@ check-floorplan-selftest: $(FLOW_RESULTS)/3_place.def $(FLOW_PIN_ORDER) $(SYNTH_
 #  Picture
 # ----------------------------------------------------------------------------
 
-picture: $(WDP_BUILD)/place.png $(WDP_BUILD)/floorplan.png
+# The pictures are drawn again on every call, from the DEFs as they stand.
+picture:
+	$(call flow_inputs,picture,$(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/2_floorplan.def)
+	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$(FLOW_RESULTS)/3_place.def PICTURE_PNG=$(WDP_BUILD)/place.png \
+	    $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/3_picture.log 2>&1
+	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$(FLOW_RESULTS)/2_floorplan.def PICTURE_PNG=$(WDP_BUILD)/floorplan.png \
+	    $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/2_picture.log 2>&1
 
 # Small picture of the routed layout for the run records
-final-picture: $(WDP_BUILD)/final.png
-
-$(WDP_BUILD)/final.png: $(FLOW_RESULTS)/6_final.def $(WDP_ROOT)/flow/picture.tcl
-	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_PIXELS=400 \
-	    $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/6_picture.log 2>&1
-
-$(WDP_BUILD)/floorplan.png: $(FLOW_RESULTS)/2_floorplan.def $(WDP_ROOT)/flow/picture.tcl
-	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/2_picture.log 2>&1
-
-$(WDP_BUILD)/place.png: $(FLOW_RESULTS)/3_place.def $(WDP_ROOT)/flow/picture.tcl
-	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/3_picture.log 2>&1
+final-picture:
+	$(call flow_inputs,final-picture,$(FLOW_RESULTS)/6_final.def)
+	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$(FLOW_RESULTS)/6_final.def PICTURE_PNG=$(WDP_BUILD)/final.png \
+	    PICTURE_PIXELS=400 $(PICTURE_RUN) $(WDP_ROOT)/flow/picture.tcl > $(FLOW_LOGS)/6_picture.log 2>&1
 
 # ----------------------------------------------------------------------------
 #  Sign-off

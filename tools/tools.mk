@@ -23,6 +23,10 @@ PICTURE_RUN   = QT_QPA_PLATFORM=offscreen $(shell command -v openroad) -exit -no
 # on the layout tool's power report.
 LAYOUT_CTS_ARGS = $(strip -max_skew 30 $(if $(filter compact,$(LAYOUT)),-sink_clustering_max_diameter 120))
 
+# $(ROUTE_OVERFLOW) LOG REPORT prints the overflow in tracks that the log
+# gives for the global route that wrote REPORT.
+ROUTE_OVERFLOW = python3 $(TOOLS_DIR)/route_overflow.py
+
 # The finish stage's hold repair pads ends that already meet its margin
 # unless told not to; that padding cost a scan input path its setup at
 # 833 ps.

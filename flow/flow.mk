@@ -398,6 +398,76 @@ power-periods:
 	    END { if (count != $(words $(POWER_PERIODS_PS))) { print "power-periods: FAIL " count " power reports"; exit 1 } }' \
 	    $(WDP_BUILD)/power_periods.log
 
+# Overflow of the global route by GCell. The first global route of the
+# global-route stage is repeated on the tree stage's database, in a folder
+# of its own, and its congestion report and GCell usage are drawn.
+GRT_OVERFLOW_DIR     := $(WDP_BUILD)/grt_overflow
+GRT_OVERFLOW_THREADS ?= 4
+GRT_OVERFLOW_INPUTS  := $(FLOW_RESULTS)/4_cts.odb $(FLOW_RESULTS)/4_cts.sdc $(FLOW_LOGS)/5_1_grt.log
+GRT_OVERFLOW_FONT    := /usr/share/fonts/truetype/dejavu/DejaVuSans.ttf
+GRT_OVERFLOW_LEFS    := $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(FLOW_PHY_LEF)
+
+.PHONY: grt-overflow
+grt-overflow: LAYOUT_THREADS = $(GRT_OVERFLOW_THREADS)
+grt-overflow:
+	$(call flow_inputs,grt-overflow,$(GRT_OVERFLOW_INPUTS))
+	command -v convert >/dev/null && test -f $(GRT_OVERFLOW_FONT) || { \
+	    apt-get update -q && apt-get install -y -q imagemagick fonts-dejavu-core; }
+	rm -rf $(GRT_OVERFLOW_DIR)
+	mkdir -p $(GRT_OVERFLOW_DIR)
+	$(FLOW_ORFS) run RUN_SCRIPT=$(WDP_ROOT)/flow/grt_overflow.tcl RUN_LOG_NAME_STEM=grt_overflow \
+	    LOG_DIR=$(GRT_OVERFLOW_DIR) REPORTS_DIR=$(GRT_OVERFLOW_DIR) GRT_OVERFLOW_DIR=$(GRT_OVERFLOW_DIR) \
+	    > /dev/null 2>&1 || { tail -20 $(GRT_OVERFLOW_DIR)/grt_overflow.log; exit 1; }
+	router=$$($(ROUTE_OVERFLOW) $(GRT_OVERFLOW_DIR)/grt_overflow.log $(GRT_OVERFLOW_DIR)/congestion.rpt); \
+	stage=$$($(ROUTE_OVERFLOW) $(FLOW_LOGS)/5_1_grt.log $(FLOW_REPORTS)/congestion.rpt); \
+	python3 -B $(WDP_ROOT)/scripts/grt_overflow.py $(GRT_OVERFLOW_DIR)/congestion.rpt \
+	    --router "$$router" --expect $${stage% stale} --usage $(GRT_OVERFLOW_DIR)/gcells.txt \
+	    --font $(GRT_OVERFLOW_FONT) --title "$(LAYOUT_NAME), first global route of 4_cts.odb" \
+	    --png $(WDP_BUILD)/grt_overflow.png --summary $(WDP_BUILD)/grt_overflow.txt
+	cat $(WDP_BUILD)/grt_overflow.txt
+
+# A report short of a marker, a stage log with another total, a missing
+# report, markers beside a zero total, a line that the reader cannot take,
+# GCell usage against a zero total and a marker moved to another GCell must
+# each fail for its own reason. Markers of an earlier route beside a zero
+# total must give "no overflow".
+GRT_SELFTEST_DIR     := $(GRT_OVERFLOW_DIR)/selftest
+grt_overflow_run      = python3 -B $(WDP_ROOT)/scripts/grt_overflow.py $(1) --usage $(GRT_OVERFLOW_DIR)/gcells.txt \
+                        --font $(GRT_OVERFLOW_FONT) --png $(GRT_SELFTEST_DIR)/$(2).png --summary $(GRT_SELFTEST_DIR)/$(2).txt
+
+.PHONY: grt-overflow-selftest
+grt-overflow-selftest:
+	test -f $(GRT_OVERFLOW_DIR)/gcells.txt || { echo "grt-overflow-selftest: run grt-overflow first"; exit 1; }
+	$(ROUTE_OVERFLOW) --selftest
+	rm -rf $(GRT_SELFTEST_DIR)
+	mkdir -p $(GRT_SELFTEST_DIR)
+	total=$$($(ROUTE_OVERFLOW) $(GRT_OVERFLOW_DIR)/grt_overflow.log $(GRT_OVERFLOW_DIR)/congestion.rpt); \
+	awk 'NR > 4' $(GRT_OVERFLOW_DIR)/congestion.rpt > $(GRT_SELFTEST_DIR)/short.rpt; \
+	sed '3s/ usage:/ use:/' $(GRT_OVERFLOW_DIR)/congestion.rpt > $(GRT_SELFTEST_DIR)/unparsed.rpt; \
+	sed '4s/(/(1/' $(GRT_OVERFLOW_DIR)/congestion.rpt > $(GRT_SELFTEST_DIR)/moved.rpt; \
+	for fault in "short:$(GRT_SELFTEST_DIR)/short.rpt:$$total::sums to [0-9]* tracks, the router gave $$total" \
+	             "other_stage:$(GRT_OVERFLOW_DIR)/congestion.rpt:$$total:--expect $$((total + 1)):the route gave $$total tracks, the stage log $$((total + 1))" \
+	             "missing:$(GRT_SELFTEST_DIR)/missing.rpt:$$total::no report .*, and the router gave $$total tracks" \
+	             "zero:$(GRT_OVERFLOW_DIR)/congestion.rpt:0::holds [0-9]* markers, and the router gave 0 tracks" \
+	             "unparsed:$(GRT_SELFTEST_DIR)/unparsed.rpt:$$total::unparsed line in a marker" \
+	             "layers:$(GRT_OVERFLOW_DIR)/congestion.rpt:0 stale::sums to [0-9]* tracks over the layers, the router gave 0" \
+	             "moved:$(GRT_SELFTEST_DIR)/moved.rpt:$$total::has [0-9]* tracks in the report and [0-9]* in the GCell usage"; do \
+	    IFS=: read -r name report router extra expected <<< "$$fault"; \
+	    log=$(GRT_SELFTEST_DIR)/$$name.log; \
+	    if $(call grt_overflow_run,$$report,$$name) --router "$$router" $$extra > $$log 2>&1; then \
+	        echo "grt_overflow passed the $$name case"; exit 1; fi; \
+	    grep -Eq "^grt_overflow: FAIL .*$$expected" $$log || { \
+	        cat $$log; echo "grt_overflow failed on the $$name case, but not with '$$expected'"; exit 1; }; \
+	    echo "grt_overflow failed as expected on the $$name case:"; \
+	    cat $$log; \
+	done
+	python3 -B $(WDP_ROOT)/scripts/grt_overflow.py $(GRT_OVERFLOW_DIR)/congestion.rpt --router "0 stale" \
+	    --def $(FLOW_RESULTS)/3_place.def --lef $(GRT_OVERFLOW_LEFS) --font $(GRT_OVERFLOW_FONT) \
+	    --png $(GRT_SELFTEST_DIR)/stale.png --summary $(GRT_SELFTEST_DIR)/stale.txt
+	grep -qx "no overflow" $(GRT_SELFTEST_DIR)/stale.txt
+	echo "grt_overflow drew an earlier route's markers beside a zero total as:"
+	sed -n '/^no overflow/,$$p' $(GRT_SELFTEST_DIR)/stale.txt
+
 # ----------------------------------------------------------------------------
 #  Equivalence with the RTL
 # ----------------------------------------------------------------------------

@@ -312,6 +312,68 @@ is scaled to its own layout.
 .. image:: compact.png
    :alt: Release 2.0 and 2.1 layouts, placement density and estimated congestion
 
+3.6 Global route overflow
+-------------------------
+
+The router's own overflow is drawn below by GCell (``make grt-overflow``
+and ``make LAYOUT=compact grt-overflow``), beside the estimate of section
+3.5. Each target repeats the first global route of the layout's
+global-route stage on its tree-stage database, with the stage's hook and
+settings, in a folder beside the results, and draws the router's
+congestion report and GCell usage over the die with the macros outlined.
+The pictures and figures come from the build of the sources of commit
+6ba21a4 in the build folder of the release run (``/var/cache/wdp_b21``),
+whose results the repeat left as they were, and this replaces the first
+item of section 4.
+
+The repeat gave the stage logs' figures exactly, 50 tracks over capacity
+in release 2.0 and 66 in release 2.1, with congestion reports equal byte
+for byte to the stages' own. The overflow by layer is given below, from
+the layout tool's GCell usage. Every track is on a horizontal layer.
+
+=======================  ===========  ===========
+Layer                    Release 2.0  Release 2.1
+=======================  ===========  ===========
+M2 (tracks)              3            7
+M4 (tracks)              0            16
+M6 (tracks)              47           43
+Total (tracks)           50           66
+GCells over capacity     49           61
+=======================  ===========  ===========
+
+In release 2.0, 40 of the 50 tracks lie in channel 0's half, 31 of them
+along the east edges of its easternmost register files (x = 80 to 86 um),
+and the other 10 over channel 1's queue row near x = 160 um. In release
+2.1 the 29 tracks of the north band lie between x = 117 and 129 um. They
+hold every M2 and M4 track and the five worst GCells, with 2 tracks each.
+The summary of the compact layout reads:
+
+.. code-block:: text
+
+   router      66 tracks over capacity
+   stage log   66 tracks
+   grid        334 x 244 GCells of 0.57 x 0.57 um
+         x0      y0      x1      y1  direction    capacity  usage  over  layers
+     119.70  132.81  120.27  133.38  horizontal         13     15     2  M4 1, M6 1
+     119.70  137.37  120.27  137.94  horizontal         18     20     2  M4 1, M6 1
+     122.55  137.37  123.12  137.94  horizontal         19     21     2  M2 1, M4 1
+     124.83  137.37  125.40  137.94  horizontal         19     21     2  M2 1, M4 1
+     119.70  137.94  120.27  138.51  horizontal         21     23     2  M4 2
+
+The pictures show release 2.0 and release 2.1 at the same scale, copied
+from ``build/flow/grt_overflow.png`` and
+``build/compact/flow/grt_overflow.png``. A GCell is 0.57 um wide, 1.4
+pixels at this scale, and each overflowing one is drawn 4 pixels wide.
+They show the first route only. The stage's later incremental routes,
+after its repairs, left 20 and 24 tracks, which the detailed router
+cleared (section 2.1).
+
+.. image:: compact_overflow_2.0.png
+   :alt: Release 2.0, GCells over capacity in the first global route
+
+.. image:: compact_overflow_2.1.png
+   :alt: Release 2.1, GCells over capacity in the first global route
+
 
 4 Not done and open
 ===================

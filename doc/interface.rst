@@ -644,8 +644,8 @@ Merge beside an issue    The issue keeps its latency. Only issues load the DFI w
                          a merge cannot disturb a drain.
 Two merges waiting       The lower tracker entry is granted first.
 Issues 1 cycle apart     ISSUE_SPACING (section 7.1).
-Clear beside an event    A register write that clears a counter or log in the cycle in which an
-                         event reaches it wins, and the event is lost.
+Clear beside an event    A register write that clears a counter, a log or a ``UE_SEEN`` bit in the
+                         cycle in which an event reaches it wins, and the event is lost.
 Access near an event     An event reaches the registers a fixed number of cycles after its cause,
                          at most 8, and the delay differs by event. The order of a register access
                          and an event caused less than 8 cycles before it is free, and so is the
@@ -729,12 +729,14 @@ The table below lists the registers. Channel C's counters start at
 ==============  ==============  ======  ===========  ===============================================
 Address         Name            Access  Reset        Content
 ==============  ==============  ======  ===========  ===============================================
-0x00            ``ID``          RO      0x5744_0001  identification
+0x00            ``ID``          RO      0x5744_0002  identification (0x5744_0001 before release 2.2)
 0x01            ``CTRL``        RW      0x0000_0707  correction enables (section 10.3)
 0x02            ``PARAMS``      RO      0x0080_2020  [7:0] ``MERGE_ENTRIES``, [15:8] FIFO depth 32,
                                                      [31:16] quiet window 128
-0x03            ``STATUS``      RO      0x0000_0101  [0] channel 0 quiet window active,
-                                                     [8] channel 1 quiet window active
+0x03            ``STATUS``      RO/WC   0x0000_0101  [0] channel 0 quiet window active (RO),
+                                                     [1] channel 0 ``UE_SEEN`` (WC, section 10.6),
+                                                     [8] channel 1 quiet window active (RO),
+                                                     [9] channel 1 ``UE_SEEN`` (WC, section 10.6)
 0x10+16C+0      ``ING_CE``      R/WC    0            [15:0] counter
 0x10+16C+1      ``ING_UE``      R/WC    0            [15:0] counter
 0x10+16C+2      ``DRN_CE``      R/WC    0            [15:0] counter
@@ -749,7 +751,9 @@ Address         Name            Access  Reset        Content
 ==============  ==============  ======  ===========  ===============================================
 
 R/WC means that the register is read as usual and that any write clears it
-to 0, whatever the data. The ``PARAMS`` value shown is that for
+to 0, whatever the data. In ``STATUS`` the WC bits 1 and 9 clear on any
+write to address 0x03, whatever the data, and the RO bits 0 and 8 do not
+change. The ``PARAMS`` value shown is that for
 ``MERGE_ENTRIES`` = 32. ``STATUS`` reads 0x0000_0101 in the first cycles
 after a reset, and each bit clears when its channel's quiet window ends.
 
@@ -814,6 +818,44 @@ Code  Event             Slot recorded
 13    MERGE_FULL        slot of the notice
 14    STRAY             0
 ====  ================  ==================================================
+
+10.6 Uncorrectable-error summary
+--------------------------------
+
+``STATUS`` bit 1 (channel 0) and bit 9 (channel 1), ``UE_SEEN``, show that
+the channel has had an uncorrectable error since the bit was last cleared.
+
+=================  ===================================================================
+Item               Behaviour
+=================  ===================================================================
+Reset              0, so ``STATUS`` still resets to 0x0000_0101 (section 9)
+Set                by every event of the channel that reaches ``ING_UE``, ``DRN_UE``,
+                   ``RD_UE`` or ``MRG_UE``, in the cycle in which the event reaches its
+                   counter, also when that counter has stopped at 0xFFFF; the bit then
+                   reads 1 from the next cycle
+Clear              by any register write to address 0x03, whatever the data, in the
+                   cycle in which a write clears a counter; both channels' bits clear
+Clear beside set   the clear wins and the event is lost for the bit, as for the counters
+                   (section 8, Clear beside an event)
+Other bits         bits 0 and 8 stay read-only; a write to ``STATUS`` changes nothing else
+=================  ===================================================================
+
+A software handler reads ``STATUS`` and, for each channel whose ``UE_SEEN``
+bit is set, reads that channel's ``ING_UE``, ``DRN_UE``, ``RD_UE`` and
+``MRG_UE`` counters and its ``FIRST_ERR`` log, then writes ``STATUS`` and
+the registers it has read, to clear them. An event that reaches the
+registers between the read of ``STATUS`` and its write is lost for the bit
+but still counts in its counter, so a handler that needs every event
+compares the counters, not the bit alone.
+
+10.7 Changes of release 2.2
+---------------------------
+
+Release 2.2 adds the ``UE_SEEN`` bits of section 10.6 and reads ``ID`` as
+0x5744_0002. Releases 2.0 and 2.1 read ``ID`` as 0x5744_0001 and ``STATUS``
+bits 1 and 9 as 0, and ignore writes to ``STATUS``. Nothing else differs:
+ports, timing references, latencies, throughput and every other register
+are the same in all three releases.
 
 
 11 Open items

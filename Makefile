@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/wdp.toml
 SIGNOFF_CORES  ?= 8
 
 include $(ROOT)/flow/flow.mk
+include $(ROOT)/flow/eco.mk
 
 .PHONY: ci test model-test docs-check function bench mutants coverage early model deps
 

@@ -483,6 +483,97 @@ stage on the extracted compact layout. The narrower die shortens the tree,
 and the mean arrival and the leads reached are given in the Integration
 Notes, section 11.
 
+7.4 Release 2.2 metal-only change
+---------------------------------
+
+Release 2.2 adds the ``UE_SEEN`` bits and the ID revision of the Interface
+Specification, section 10.7, to the routed release 2.0 layout with metal
+and via changes only. Every cell keeps its master, place and orientation.
+The change is built from the spare groups (Integration Notes, section 8),
+which hold one AND3, AO22, buffer, flop, inverter, NAND2, NOR2, tie cell and
+XNOR2 each, all of drive x1 or less. The registers that the change reads
+and writes stand in the middle of the die (``addr_q`` at x 84 to 86 um,
+``event_q`` at x 82 to 101 um, ``reg_rdata[1]`` and ``[9]`` at x 89 to
+94 um, y 106 to 123 um), between the top two spare rows of channel 0 and
+the west column of channel 1, so the nearest groups are 4 to 27 um from
+the logic that they join.
+
+The patch is found and mapped by script from the netlist of the patched
+RTL and the release 2.0 layout's netlist. Random simulation from matching
+register states shows that only ``reg_rdata[0]``, ``[1]`` and ``[9]`` get
+new next-state functions, beside the two new registers. The existing nets
+that the patch reads are found by their function of the address, transfer,
+write and reset registers, and the event registers' complements come
+straight from their QN pins:
+
+==============  =================  ========================================
+Function        Net                Driver
+==============  =================  ========================================
+addr == 0x03    ``u_regs._1142_``  NOR2xp33 of the address decode
+read load       ``u_regs._1125_``  AND2x2, transfer, no write, no reset
+!(ID read)      ``u_regs._1636_``  OR3x1, which feeds the ID bits 22 to 30
+write strobe    ``u_regs._0750_``  INVx1
+reset           ``u_regs._0826_``  INVx6 of ``reset_regs_q``
+==============  =================  ========================================
+
+Each channel's bit is a spare flop whose QN holds the complement, with
+D = !(reset | write strobe & addr == 0x03) & (seen | ING_UE | DRN_UE |
+RD_UE | MRG_UE). The clear term is shared by both channels. The read
+data registers take the bit through an AO22 on a tap: an input of their
+next-state logic, in gates that drive nothing else, that forces the
+register to 1 when high, so that the new term is ORed into it there. Of
+the candidate taps the one of most setup slack in release 2.0 is taken
+(225.9 ps for bit 1, 335.6 ps for bit 9, against 95.5 and 100.2 ps at the
+D pins). The ID changes without a new gate in bit 0: input A1 of
+``u_regs._2851_`` (the address-0 term of bit 0) moves from
+``u_regs._1131_`` to a free inverter, whose input stays on its group's tie
+cell, so that the term reads 1. Bit 1 takes the ID read in the AO22 that
+also brings ``UE_SEEN``. The STATUS decode comes from a NOR2xp33, so a
+spare buffer beside it drives the new loads.
+
+The table gives the patch cell by cell. Channel 0's logic and the shared
+terms take groups r3_c4, r3_c5 and r2_c5 of channel 0, and channel 1's
+logic groups r3_c6 of channel 0 and r3_c0 of channel 1, which stand
+nearest its event registers.
+
+===============  =========================  =============================================
+Term             Spare cell                 Inputs
+===============  =========================  =============================================
+STATUS decode    ``spare_ch0_r3_c5_buf``    ``_1142_``
+clear            ``spare_ch0_r3_c4_ao22``   ``_0826_`` twice, write strobe, STATUS decode
+ch0 events       ``spare_ch0_r3_c5_and3``   QN of ``event_q[0]`` bits 0, 2, 4
+ch0 hold         ``spare_ch0_r3_c4_and3``   ch0 events, QN of bit 6, the flop's QN
+ch0 next state   ``spare_ch0_r3_c4_nor2``   clear, ch0 hold
+ch0 ``UE_SEEN``  ``spare_ch0_r3_c5_flop``   D ch0 next state, CLK ``clknet_leaf_114_clk``
+ch0 true value   ``spare_ch0_r3_c5_inv``    flop QN
+ch0 STATUS term  ``spare_ch0_r3_c5_nand2``  STATUS decode, true value
+ID or STATUS     ``spare_ch0_r3_c4_nand2``  ``_1636_``, ch0 STATUS term
+bit 1            ``spare_ch0_r3_c5_ao22``   tap ``_1812_`` twice, read load, ID or STATUS
+ch1 events       ``spare_ch0_r3_c6_and3``   QN of ``event_q[1]`` bits 0, 2, 4
+ch1 hold         ``spare_ch1_r3_c0_and3``   ch1 events, QN of bit 6, the flop's QN
+ch1 next state   ``spare_ch0_r3_c6_nor2``   clear, ch1 hold
+ch1 ``UE_SEEN``  ``spare_ch0_r3_c6_flop``   D ch1 next state, CLK ``clknet_leaf_105_clk``
+ch1 true value   ``spare_ch0_r3_c6_inv``    flop QN
+ch1 STATUS term  ``spare_ch0_r2_c5_and3``   read load, STATUS decode, true value
+bit 9            ``spare_ch0_r2_c5_ao22``   tap ``_1328_`` twice, ch1 STATUS term
+ID bit 0         ``spare_ch0_r2_c5_inv``    its tie cell, output to ``_2851_``/A1
+===============  =========================  =============================================
+
+Three pins are cut from their nets: ``_3784_``/C leaves ``_1812_`` for
+the bit 1 AO22, ``_3034_``/C leaves ``_1328_`` for the bit 9 AO22, and
+``_2851_``/A1 leaves ``_1131_``. The spare flops' clock pins join the
+nearest leaf nets of the tree that clock registers only, and their scan
+pins stay on the tie cells, so the two flops stay out of the scan chains.
+
+The nets routed again are those whose pins change: the 18 new output
+nets, the 16 existing nets that gain or lose a pin (eight event
+complements, five decode and reset nets, three cut nets), the two leaf
+nets of the tree and the five tie nets of the groups used, 41 in all,
+with room for the router to take some neighbours. The sign-off goal is
+therefore set at 150 nets. No wire goes above M7, and M8, M9, V7 and V8
+carry only the grid, so the change needs new masks for M1 to M7 and V0 to
+V6 at most (the run record lists those that changed).
+
 
 8 Power grid
 ============

@@ -645,7 +645,8 @@ Merge beside an issue    The issue keeps its latency. Only issues load the DFI w
 Two merges waiting       The lower tracker entry is granted first.
 Issues 1 cycle apart     ISSUE_SPACING (section 7.1).
 Clear beside an event    A register write that clears a counter, a log or a ``UE_SEEN`` bit in the
-                         cycle in which an event reaches it wins, and the event is lost.
+                         cycle in which an event reaches it wins, and the event is lost for the
+                         cleared register only.
 Access near an event     An event reaches the registers a fixed number of cycles after its cause,
                          at most 8, and the delay differs by event. The order of a register access
                          and an event caused less than 8 cycles before it is free, and so is the
@@ -681,7 +682,7 @@ R+128             ``chC_rdcmd_ready`` is high.
 ================  ============================================================
 
 A reset sets all slot states to FREE, frees all tracker entries, empties
-the read-command FIFO, clears the counters and first-error logs, sets
+the read-command FIFO, clears the counters, first-error logs and ``UE_SEEN`` bits, sets
 ``CTRL`` to its reset value and clears all valid bits. ``chC_rd_valid``,
 ``chC_rd_err``, ``chC_merge_valid``, ``chC_merge_slot``,
 ``chC_merge_err``, ``reg_ack`` and ``reg_rdata`` are 0 from cycle a+4. The
@@ -755,7 +756,8 @@ to 0, whatever the data. In ``STATUS`` the WC bits 1 and 9 clear on any
 write to address 0x03, whatever the data, and the RO bits 0 and 8 do not
 change. The ``PARAMS`` value shown is that for
 ``MERGE_ENTRIES`` = 32. ``STATUS`` reads 0x0000_0101 in the first cycles
-after a reset, and each bit clears when its channel's quiet window ends.
+after a reset, and bits 0 and 8 clear when their channel's quiet window
+ends.
 
 10.3 Control
 ------------
@@ -834,26 +836,30 @@ Set                by every event of the channel that reaches ``ING_UE``, ``DRN_
                    counter, also when that counter has stopped at 0xFFFF; the bit then
                    reads 1 from the next cycle
 Clear              by any register write to address 0x03, whatever the data, in the
-                   cycle in which a write clears a counter; both channels' bits clear
+                   cycle in which a write clears a counter (a write that starts in
+                   cycle t clears at the end of cycle t+1); both channels' bits clear
 Clear beside set   the clear wins and the event is lost for the bit, as for the counters
                    (section 8, Clear beside an event)
 Other bits         bits 0 and 8 stay read-only; a write to ``STATUS`` changes nothing else
 =================  ===================================================================
 
-A software handler reads ``STATUS`` and, for each channel whose ``UE_SEEN``
-bit is set, reads that channel's ``ING_UE``, ``DRN_UE``, ``RD_UE`` and
-``MRG_UE`` counters and its ``FIRST_ERR`` log, then writes ``STATUS`` and
-the registers it has read, to clear them. An event that reaches the
-registers between the read of ``STATUS`` and its write is lost for the bit
-but still counts in its counter, so a handler that needs every event
-compares the counters, not the bit alone.
+A software handler reads ``STATUS`` and writes it at once, which clears
+both bits. For each channel whose ``UE_SEEN`` bit was set, it then reads
+that channel's ``ING_UE``, ``DRN_UE``, ``RD_UE`` and ``MRG_UE`` counters
+and its ``FIRST_ERR`` log, and writes each to clear it. An event after the
+write to ``STATUS`` sets the bit again, so the bit misses no event. An
+event between the read of a counter and its clearing write is lost from
+that counter's count, as before release 2.2, and a handler that needs
+every event reads the counters without clearing them and takes the
+differences.
 
 10.7 Changes of release 2.2
 ---------------------------
 
 Release 2.2 adds the ``UE_SEEN`` bits of section 10.6 and reads ``ID`` as
 0x5744_0002. Releases 2.0 and 2.1 read ``ID`` as 0x5744_0001 and ``STATUS``
-bits 1 and 9 as 0, and ignore writes to ``STATUS``. Nothing else differs:
+bits 1 and 9 as 0, and ignore writes to ``STATUS``. The compact
+derivative (release 2.1) stays at release 2.0. Nothing else differs:
 ports, timing references, latencies, throughput and every other register
 are the same in all three releases.
 

@@ -492,11 +492,13 @@ and via changes only. Every cell keeps its master, place and orientation.
 The change is built from the spare groups (Integration Notes, section 8),
 which hold one AND3, AO22, buffer, flop, inverter, NAND2, NOR2, tie cell and
 XNOR2 each, all of drive x1 or less. The registers that the change reads
-and writes stand in the middle of the die (``addr_q`` at x 84 to 86 um,
-``event_q`` at x 82 to 101 um, ``reg_rdata[1]`` and ``[9]`` at x 89 to
-94 um, y 106 to 123 um), between the top two spare rows of channel 0 and
-the west column of channel 1, so the nearest groups are 4 to 27 um from
-the logic that they join.
+and writes stand between the two channels' halves (``addr_q`` at x 84 to
+86 um, ``event_q`` at x 82 to 101 um, ``reg_rdata[1]`` and ``[9]`` at x 89
+to 94 um, y 106 to 123 um), between the top two spare rows of channel 0
+and the west column of channel 1. The groups used stand at x 74.4 to 75.4
+(r3_c4), 88.7 to 91.0 (r3_c5 and r2_c5), 104.7 to 105.8 (r3_c6) and 123.3
+um (r3_c0 of channel 1), y 94 (row 2) and 118 to 120 um (row 3), 4 to 27 um
+from the logic that they join (the hand-off spare list gives every cell).
 
 The patch is found and mapped by script from the netlist of the patched
 RTL and the release 2.0 layout's netlist. Random simulation from matching
@@ -504,17 +506,20 @@ register states shows that only ``reg_rdata[0]``, ``[1]`` and ``[9]`` get
 new next-state functions, beside the two new registers. The existing nets
 that the patch reads are found by their function of the address, transfer,
 write and reset registers, and the event registers' complements come
-straight from their QN pins:
+straight from their QN pins. ``event_q`` is the register stage whose bits
+the counters add, and ING_UE, DRN_UE, RD_UE and MRG_UE are its bits 0, 2,
+4 and 6 (event bit e is code e+1 of the Interface Specification, section
+10.5), so the bits set at the edge at which the counters count.
 
-==============  =================  ========================================
+==============  =================  ==================================================
 Function        Net                Driver
-==============  =================  ========================================
+==============  =================  ==================================================
 addr == 0x03    ``u_regs._1142_``  NOR2xp33 of the address decode
 read load       ``u_regs._1125_``  AND2x2, transfer, no write, no reset
 !(ID read)      ``u_regs._1636_``  OR3x1, which feeds the ID bits 22 to 30
 write strobe    ``u_regs._0750_``  INVx1
-reset           ``u_regs._0826_``  INVx6 of ``reset_regs_q``
-==============  =================  ========================================
+reset           ``u_regs._0826_``  INVx6 of the QN of ``reset_regs_q``, high in reset
+==============  =================  ==================================================
 
 Each channel's bit is a spare flop whose QN holds the complement, with
 D = !(reset | write strobe & addr == 0x03) & (seen | ING_UE | DRN_UE |
@@ -524,17 +529,21 @@ next-state logic, in gates that drive nothing else, that forces the
 register to 1 when high, so that the new term is ORed into it there. Of
 the candidate taps the one of most setup slack in release 2.0 is taken
 (225.9 ps for bit 1, 335.6 ps for bit 9, against 95.5 and 100.2 ps at the
-D pins). The ID changes without a new gate in bit 0: input A1 of
-``u_regs._2851_`` (the address-0 term of bit 0) moves from
-``u_regs._1131_`` to a free inverter, whose input stays on its group's tie
-cell, so that the term reads 1. Bit 1 takes the ID read in the AO22 that
+D pins). The ID changes without a new gate in bit 0. ``u_regs._2851_`` is the
+OAI22 whose A pair (``_1131_``, high when the page is not 0, and
+``_1091_``, high when the low nibble is not 0) is the address-0 term of
+bit 0. Its A1 moves from ``_1131_`` to a free inverter, whose input stays
+on its group's tie cell (TIELOx1), so A1 reads 1, the A pair is always
+true and the ID term drops out. Bit 1 takes the ID read in the AO22 that
 also brings ``UE_SEEN``. The STATUS decode comes from a NOR2xp33, so a
 spare buffer beside it drives the new loads.
 
 The table gives the patch cell by cell. Channel 0's logic and the shared
-terms take groups r3_c4, r3_c5 and r2_c5 of channel 0, and channel 1's
-logic groups r3_c6 of channel 0 and r3_c0 of channel 1, which stand
-nearest its event registers.
+terms take groups r3_c4 and r3_c5 of channel 0. Channel 1's bit takes
+group r3_c6 of channel 0 and r3_c0 of channel 1, nearest its event
+registers, and its read term group r2_c5, nearest the tap of bit 9, which
+also gives the inverter of the ID. An AO22 whose two inputs of a pair are
+named once takes the net on both.
 
 ===============  =========================  =============================================
 Term             Spare cell                 Inputs
@@ -555,22 +564,37 @@ ch1 next state   ``spare_ch0_r3_c6_nor2``   clear, ch1 hold
 ch1 ``UE_SEEN``  ``spare_ch0_r3_c6_flop``   D ch1 next state, CLK ``clknet_leaf_105_clk``
 ch1 true value   ``spare_ch0_r3_c6_inv``    flop QN
 ch1 STATUS term  ``spare_ch0_r2_c5_and3``   read load, STATUS decode, true value
-bit 9            ``spare_ch0_r2_c5_ao22``   tap ``_1328_`` twice, ch1 STATUS term
+bit 9            ``spare_ch0_r2_c5_ao22``   tap ``_1328_`` twice, ch1 STATUS term twice
 ID bit 0         ``spare_ch0_r2_c5_inv``    its tie cell, output to ``_2851_``/A1
 ===============  =========================  =============================================
 
 Three pins are cut from their nets: ``_3784_``/C leaves ``_1812_`` for
 the bit 1 AO22, ``_3034_``/C leaves ``_1328_`` for the bit 9 AO22, and
 ``_2851_``/A1 leaves ``_1131_``. The spare flops' clock pins join the
-nearest leaf nets of the tree that clock registers only, and their scan
-pins stay on the tie cells, so the two flops stay out of the scan chains.
+nearest leaf nets of the tree that clock registers only. These are leaves
+of the ungated clock, the same as those of ``reg_rdata``, so the flops see
+every edge. SE and SI stay on the tie cells (low), so the two flops stay
+out of the scan chains and work as plain flops in every mode. After scan
+shift they hold unknown values until the reset that section 5.3 requires,
+and an ATPG run of the release 2.2 netlist takes them as non-scan cells:
+the faults of the 18 cells (about 150 of the design's stuck-at faults
+counted by pins, near 0.03%) are tested only through their effect on
+``reg_rdata``. No ATPG run was made for this release.
+
+The taps keep the hold and reset of ``reg_rdata``, because both new terms
+carry the read load, which is low in reset and in every cycle without a
+read. The new paths were timed on the flow's extraction before sign-off:
+each trial and its slacks are in the run record Release 2.2, and the
+ECO's sign-off times the layout at every corner. The ECO layout is proved
+against the patched RTL by sign-off's equivalence and RTL checks, and the
+random simulation above only screens the patch before layout.
 
 The nets routed again are those whose pins change: the 18 new output
 nets, the 16 existing nets that gain or lose a pin (eight event
 complements, five decode and reset nets, three cut nets), the two leaf
 nets of the tree and the five tie nets of the groups used, 41 in all,
-with room for the router to take some neighbours. The sign-off goal is
-therefore set at 150 nets. No wire goes above M7, and M8, M9, V7 and V8
+with room for the router to take some neighbours. The sign-off goal
+allows 150. No wire goes above M7, and M8, M9, V7 and V8
 carry only the grid, so the change needs new masks for M1 to M7 and V0 to
 V6 at most (the run record lists those that changed).
 

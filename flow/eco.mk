@@ -201,3 +201,91 @@ eco-paths:
 	test -f $(ECO_RESULTS)/6_final.odb || { echo "eco-paths: FAIL no ECO layout"; exit 1; }
 	$(call eco_paths_run,SS)
 	$(call eco_paths_run,FF)
+
+# ----------------------------------------------------------------------------
+#  Hand-off views, own checks and sign-off
+# ----------------------------------------------------------------------------
+
+# The views, their checks and the own checks are those of release 2.0, made
+# from the ECO layout into folders of its own. The pins, and so the LEF,
+# are release 2.0's.
+ECO_HANDOFF_DIR     := $(WDP_ROOT)/build/metal_eco/handoff
+ECO_OWN_DIR         := $(WDP_ROOT)/build/metal_eco/own
+ECO_REBUILT_DIR     := $(WDP_ROOT)/build/metal_eco/rebuilt
+ECO_HANDOFF_ARGS     = HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_RESULTS=$(ECO_RESULTS) HANDOFF_LOGS=$(ECO_LOGS) \
+                       HANDOFF_CHECK_DIR=$(WDP_ROOT)/build/metal_eco/handoff_checks
+ECO_OWN_ARGS         = OWN_NETLIST=$(ECO_RESULTS)/6_final.v OWN_CTS_DB=$(ECO_RESULTS)/6_final.odb \
+                       OWN_CTS_SPEF=$(ECO_RESULTS)/6_final.spef OWN_FINAL_DEF=$(ECO_RESULTS)/6_final.def \
+                       OWN_PLACED_DEF=$(ECO_BASE_RESULTS)/3_place.def \
+                       OWN_RTL="$(filter-out %/phy_dfi_dp.sv,$(sort $(wildcard $(ECO_SRC)/rtl/*.sv)))" \
+                       SCAN_SHIFT_DIR=$(ECO_OWN_DIR)/scan_shift RESET_CHECK_DIR=$(ECO_OWN_DIR)/reset_check \
+                       CLOCK_REPORT_DIR=$(ECO_OWN_DIR)/clock_report FIGURES_DIR=$(ECO_OWN_DIR)/design_figures
+ECO_MAKE             = $(MAKE) --no-print-directory -C $(WDP_ROOT)
+
+.PHONY: eco-handoff eco-handoff-checks eco-own-checks eco-rebuilt-views eco-signoff
+
+eco-handoff: $(ECO_RESULTS)/6_final.gds
+	$(ECO_MAKE) handoff $(ECO_HANDOFF_ARGS)
+
+eco-handoff-checks:
+	$(ECO_MAKE) handoff-checks $(ECO_HANDOFF_ARGS)
+
+eco-own-checks: eco-src
+	$(ECO_MAKE) own-checks $(ECO_OWN_ARGS)
+
+eco-rebuilt-views:
+	rm -rf $(ECO_REBUILT_DIR)
+	mkdir -p $(ECO_REBUILT_DIR)/views
+	python3 $(WDP_ROOT)/views/gen_phy_views.py --out $(ECO_REBUILT_DIR)/views
+
+# Sign-off of the ECO layout, then its own checks: the patch against a
+# fresh generation, the layers that differ from the release 2.0 GDS, and
+# release 2.0's own checks on the ECO layout.
+eco-signoff: eco-src $(ECO_SYNTH_NETLIST) $(ECO_RESULTS)/6_final.gds eco-handoff eco-rebuilt-views
+	cd $(WDP_ROOT); status=0; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(ECO_SIGNOFF_OUT) || status=1; \
+	$(ECO_MAKE) eco-patch-check || status=1; \
+	$(ECO_MAKE) gds-layers || status=1; \
+	$(ECO_MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+include $(WDP_ROOT)/flow/gds_layers.mk
+
+# ----------------------------------------------------------------------------
+#  Pictures
+# ----------------------------------------------------------------------------
+
+# The ECO's region with the used spares and the nets routed again marked,
+# and the overflow of its incremental global route. Both read the ECO
+# layout and build nothing.
+ECO_PICTURE         := $(WDP_ROOT)/build/metal_eco/eco_region.png
+ECO_PICTURE_AREA    := 60 86 132 128
+ECO_RPT              = $(ECO_REPORTS)/6_0_metal_eco.rpt
+
+.PHONY: eco-picture
+eco-picture:
+	test -f $(ECO_RESULTS)/6_final.def -a -f $(ECO_RPT) || { \
+	    echo "eco-picture: FAIL no ECO layout, and this target only reads results"; exit 1; }
+	$(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$(ECO_RESULTS)/6_final.def PICTURE_PNG=$(ECO_PICTURE) \
+	    PICTURE_AREA="$(ECO_PICTURE_AREA)" \
+	    PICTURE_CELLS="$$(sed -n 's/^use *//p' $(ECO_PATCH))" \
+	    PICTURE_NETS="$$(sed -n '/^Nets routed again/,$$p' $(ECO_RPT) | sed -n 's/^  //p')" \
+	    $(PICTURE_RUN) -gui $(WDP_ROOT)/flow/eco_picture.tcl > $(ECO_LOGS)/6_eco_picture.log 2>&1
+	test -f $(ECO_PICTURE)
+	echo "eco-picture: $(ECO_PICTURE)"
+
+ECO_GRT_PNG         := $(WDP_ROOT)/build/metal_eco/grt_overflow.png
+ECO_GRT_SUMMARY     := $(WDP_ROOT)/build/metal_eco/grt_overflow.txt
+
+.PHONY: eco-grt-overflow
+eco-grt-overflow:
+	test -f $(ECO_RESULTS)/6_final.def -a -f $(ECO_LOGS)/6_0_metal_eco.log || { \
+	    echo "eco-grt-overflow: FAIL no ECO layout, and this target only reads results"; exit 1; }
+	command -v convert >/dev/null && test -f $(GRT_OVERFLOW_FONT) || { \
+	    apt-get update -q && apt-get install -y -q imagemagick fonts-dejavu-core; }
+	router=$$($(ROUTE_OVERFLOW) $(ECO_LOGS)/6_0_metal_eco.log $(ECO_REPORTS)/6_0_metal_eco_congestion.rpt); \
+	python3 -B $(WDP_ROOT)/scripts/grt_overflow.py $(ECO_REPORTS)/6_0_metal_eco_congestion.rpt \
+	    --router "$$router" --def $(ECO_RESULTS)/6_final.def --lef $(GRT_OVERFLOW_LEFS) \
+	    --font $(GRT_OVERFLOW_FONT) --title "wdp-metal-eco, incremental global route" \
+	    --png $(ECO_GRT_PNG) --summary $(ECO_GRT_SUMMARY)
+	cat $(ECO_GRT_SUMMARY)

@@ -20,8 +20,12 @@ include $(ROOT)/flow/eco.mk
 
 # The order puts the quick checks first, so a broken source fails early.
 # The compact derivative's layout is placed, proved and checked the same way.
-ci: docs-check model-test function bench-4state flow-ci early flow-ci-compact
+# The release 2.2 copy of the sources runs its model tests and bench.
+ci: docs-check model-test function bench-4state eco-ci flow-ci early flow-ci-compact
 	@echo "CI: all steps passed"
+
+.PHONY: eco-ci
+eco-ci: eco-model-test eco-bench eco-bench-4state
 
 .PHONY: flow-ci-compact
 flow-ci-compact:

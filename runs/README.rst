@@ -133,7 +133,8 @@ clocks, cell growth, spare cells and the three-cycle issue test in
 ``clock_gates.rst``, the power and area recovery of release 1.3 in
 ``recovery.rst``, the 833 ps speed grade of release 2.0 in
 ``speed_grade.rst``, the compact derivative of release 2.1 in
-``compact.rst``, and the releases in ``release.rst``. The survivors of
+``compact.rst``, the metal-only ECO of release 2.2 in ``metal_eco.rst``,
+and the releases in ``release.rst``. The survivors of
 the mutant draw with seed 1221 and the bench parts that catch them are
 recorded in ``mutants.rst``.
 

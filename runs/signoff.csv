@@ -52,3 +52,21 @@ wdp-eco,setup_slack_ns,0.054189
 wdp-eco,synth_cells,47354
 wdp-eco,timed_endpoints,64058
 wdp-eco,wire_length_um,581312
+wdp-metal-eco,bench_drain_bursts_per_cycle,0.5
+wdp-metal-eco,bench_ingress_bursts_per_cycle,1
+wdp-metal-eco,bench_mixed_ingress_bursts_per_cycle,0.894
+wdp-metal-eco,bench_read_latency_cycles,5
+wdp-metal-eco,bench_write_latency_cycles,5
+wdp-metal-eco,cell_area_um2,9321.24
+wdp-metal-eco,cell_power_mw,19.0405
+wdp-metal-eco,core_area_um2,31337.5
+wdp-metal-eco,die_area_um2,32131.9
+wdp-metal-eco,excepted_endpoints,0
+wdp-metal-eco,exceptions,2
+wdp-metal-eco,hold_slack_ns,0.009805
+wdp-metal-eco,period_ns,0.833
+wdp-metal-eco,power_mw,145.248
+wdp-metal-eco,setup_slack_ns,0.027901
+wdp-metal-eco,synth_cells,51411
+wdp-metal-eco,timed_endpoints,64286
+wdp-metal-eco,wire_length_um,569384

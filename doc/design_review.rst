@@ -333,3 +333,157 @@ documents. The runs are those of the run record Release 2.1.
      - the project's clock report (SRAM clock at least 20 ps ahead at SS:
        50.3 ps on the compact layout) and sign-off's hold check at SS and
        FF
+
+
+4 Review of the release 2.2 change
+==================================
+
+The release 2.2 change and its gate-level patch (Interface Specification,
+sections 8, 9 and 10.6 to 10.7; Design Plan, section 7.4) were reviewed by
+reading only those two documents, with no RTL, netlist, layout or run
+record, after the first ECO layouts had been routed and before sign-off.
+The findings are listed below with their fix and the test or run that
+covers each. The runs are those of the run record Release 2.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Finding and failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The software note read the counters before writing ``STATUS``, and
+       claimed that an event between the read of ``STATUS`` and its write
+       still counts in its counter. An event between a counter's read and
+       its clearing write is lost from the count, and an event after the
+       ``STATUS`` write leaves the bit set over cleared counters.
+     - high
+     - The handler writes ``STATUS`` straight after reading it, so the
+       bit misses no event; the note says that a counter loses events
+       between its read and its clear, as before release 2.2.
+     - the bench's clear-beside-event case of the run ``ue_seen``
+   * - R2-2
+     - The bit 9 AO22 was given three inputs, so by the table's own reading
+       the fourth would stay on the tie cell and bit 9 would never read 1.
+     - high
+     - The table gives the term on both inputs of the pair, and the plan
+       says that a pair input named once takes its net on both. The layout
+       was right; the table was not.
+     - sign-off's equivalence and RTL checks of the ECO layout; the bench's
+       channel 1 cases of the run ``ue_seen`` on the gate-level netlist
+   * - R2-3
+     - The polarity of the reset net ``_0826_`` was not given; an
+       active-low net would keep ``UE_SEEN`` from ever setting.
+     - medium
+     - The plan states that ``_0826_`` is the INVx6 of the QN of
+       ``reset_regs_q``, high in reset.
+     - sign-off's equivalence check; the bench's reset case
+   * - R2-4
+     - The gate ``_2851_`` and the polarity of ``_1131_`` were not given,
+       so the ID bit 0 change could not be checked from the plan.
+     - medium
+     - The plan names the OAI22 and the meaning of its A pair, and why A1
+       high removes the address-0 term.
+     - the bench's ID read; sign-off's RTL check
+   * - R2-5
+     - The plan did not map event bits 0, 2, 4 and 6 to the four events,
+       nor say that ``event_q`` is the stage that the counters add.
+     - medium
+     - Both are stated, with the code table of the Interface
+       Specification, section 10.5.
+     - the bench's per-event cases, which check the bit against the
+       counter in the same cycle
+   * - R2-6
+     - The plan did not say that the two leaf nets are ungated; behind a
+       clock gate the flops would miss edges. The skew added was not given.
+     - medium
+     - The plan says that the leaves are of the ungated clock and clock
+       registers only. The run record gives the flops' arrivals against
+       the mean.
+     - sign-off's equivalence check (clock source and edge of every
+       register) and clock check; ``make eco-paths``
+   * - R2-7
+     - Only release 2.0 slacks were given, with no estimate of the new
+       paths, the x1 drivers over up to 27 um or the new flops' setup and
+       hold.
+     - medium
+     - The run record gives every trial and the new paths at SS and FF;
+       the plan points to it.
+     - ``make eco-paths``; sign-off's slack check at SS and FF
+   * - R2-8
+     - The tie of the flops' SE pins, their unknown value after shift and
+       the need for new ATPG patterns were not stated.
+     - medium
+     - Stated in the plan and in the Integration Notes, section 14.
+     - none, a documentation fix; the own scan shift check on the ECO
+       netlist keeps the chains of release 2.0
+   * - R2-9
+     - Only random simulation of the patch was named; no formal check of
+       the ECO layout against the release 2.2 RTL.
+     - medium
+     - The plan names sign-off's equivalence check (against the
+       resynthesised RTL) and RTL check (against the RTL) as the proof.
+     - sign-off's equiv and rtl checks of the ECO configuration
+   * - R2-10
+     - The clear was timed "in the cycle a write clears a counter", which
+       no section related to the transfer's cycle t.
+     - medium
+     - Section 10.6 gives the end of cycle t+1.
+     - the bench's clear cases
+   * - R2-11
+     - Neither document said whether the compact derivative takes release
+       2.2.
+     - low
+     - Section 10.7 of the Interface Specification says it stays at
+       release 2.0.
+     - none, a documentation fix
+   * - R2-12
+     - The spare groups' places were not in the plan, so the distances
+       could not be checked.
+     - low
+     - The plan gives the used groups' coordinates and points to the
+       spare list.
+     - the hand-off spare list
+   * - R2-13
+     - "Each bit clears when its channel's quiet window ends" read as if it
+       covered bits 1 and 9.
+     - low
+     - Section 10.2 says bits 0 and 8.
+     - none, a documentation fix
+   * - R2-14
+     - The reset list of section 9 did not name ``UE_SEEN``.
+     - low
+     - Added.
+     - the bench's reset case
+   * - R2-15
+     - "The event is lost" did not say for which register.
+     - low
+     - Section 8 says for the cleared register only.
+     - the bench's clear-beside-event case, which checks the counter
+   * - R2-16
+     - Section 7.1 places the register block near the west edge's middle,
+       section 7.4 "in the middle of the die".
+     - low
+     - Section 7.4 gives the coordinates and says between the channels'
+       halves.
+     - none, a documentation fix
+   * - R2-17
+     - The text gave channel 1 two groups, the table three.
+     - low
+     - The text names group r2_c5 for channel 1's read term.
+     - none, a documentation fix
+   * - R2-18
+     - The 150-net goal had no stated basis.
+     - low
+     - The plan gives the 41-net estimate and the goal as the allowance.
+     - sign-off's goal ``nets_rerouted``
+
+The review also found no fault with the ID value, the behaviour of
+releases 2.0 and 2.1, the reset value of ``STATUS``, the set and clear
+rules of the bits, the next-state logic and its shared clear, the use of
+the flops' QN, the read terms and their read-load qualification, the
+corner cases of a write or a read of ``STATUS`` beside an event, the use
+of one cell of each kind in a group, the net count and the layer bound.

@@ -44,7 +44,9 @@ for the LPDDR5X-9600 grade. What changes for the integrator is listed in
 section 12. Release 2.1 adds a compact derivative of release 2.0, the same
 block in a narrower outline of about 4:3, for a narrower slot in the chip
 (section 11). Release 2.0 stays as released, and the chip takes one of the
-two.
+two. Release 2.2 is a metal-only ECO of the release 2.0 layout that adds the
+uncorrectable-error summary bits of ``STATUS`` and reads ``ID`` as
+0x5744_0002 (section 14). The compact derivative does not take the change.
 
 Figures in sections 4, 7 and 9 come from the release 2.0 layout and its
 recorded sign-off run (build of commit 0e24b0f, run record Release 2.0,
@@ -290,6 +292,13 @@ than 30 um from the queue registers could not reach them in time (run
 record ECO, section 4), so the gates were added as new cells. In release
 1.3 all 448 spare cells are free.
 
+Release 2.2 uses 18 spare cells of five groups (Design Plan, section 7.4),
+marked ``used`` in its ``spare_cells.txt``. Two of them are the flops of
+the ``UE_SEEN`` bits, whose clock pins now sit on leaf nets of the tree and
+whose scan pins stay tied low. The own reset and clock checks still leave
+every ``spare_*`` cell out by name, so these two flops rest on sign-off's
+equivalence proof and on the gate-level bench runs.
+
 
 9 Hand-off views
 ================
@@ -479,4 +488,64 @@ derivative (run record Release 2.1, section 3).
   views. The cell area is 9,308.6 um2 (9,838.4 um2).
 - The spare groups have a new mix (section 8); their places are those of
   ``spare_cells.txt`` of this release.
+
+
+14 Release 2.2 for the integrator
+=================================
+
+Release 2.2 is the routed release 2.0 layout changed on metal and vias
+only. Every cell, fill and tap cell keeps its master, place and
+orientation, and 18 spare cells take the new logic (Design Plan, section
+7.4). The software-visible change is in the Interface Specification,
+sections 10.6 and 10.7: ``ID`` reads 0x5744_0002, and ``STATUS`` bits 1
+and 9 (``UE_SEEN``) show an uncorrectable error of channel 0 and 1 since
+the last write to ``STATUS``. A handler reads ``STATUS``, writes it back
+at once and then reads the counters and ``FIRST_ERR`` of each channel
+whose bit was set.
+
+The GDS differs from that of release 2.0 on the layers below, by a
+layer-by-layer comparison of the two files (``make gds-layers``, run
+record Release 2.2). The chip re-spins these masks only.
+
+================  ===============================================================
+Layers            Release 2.2 against release 2.0
+================  ===============================================================
+changed           V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 (12 masks)
+unchanged         every base layer up to V0, M1 (same geometry, 19 more shapes
+                  that overlap others), V7, M8, V8, M9, pins and labels
+================  ===============================================================
+
+The views change as listed below.
+
+=====================  ==========================================================
+View                   Release 2.2 against release 2.0
+=====================  ==========================================================
+``wdp.lef``            unchanged, byte for byte (sha256 d8c3faaf...)
+``wdp.v``              18 spare cells rewired, three pins moved to new nets, no
+                       cell added, removed, resized or moved
+``wdp_*.lib``          new models from the ECO layout, ports within 0.8 ps at SS
+                       and 0.4 ps of the flat layout at FF
+``wdp.spef``           new extraction
+``wdp.gds``            new, on the masks above, with fixed dates (section 9)
+``wdp_*.sdc``          the same budgets, counted from another register near the
+                       mean clock arrival
+                       (``u_channel1.u_merge.writeback_data_q[74]``)
+``pin_order.txt``      unchanged
+``spare_cells.txt``    the 18 cells that the change uses are marked ``used``
+=====================  ==========================================================
+
+- The chip takes the netlist, SPEF, GDS and Liberty views of release 2.2
+  together (run record Releases, section 1), and keeps the release 2.0
+  LEF and pin order.
+- The clock tree keeps its cells and places. The two new flops join leaf
+  nets that clock registers only, and arrive 3.4 and 10.4 ps after the mean
+  register arrival at SS (369.1 ps on the sign-off extraction), and 5.1 and
+  8.7 ps after it at FF (210.9 ps). The macro clock leads are release
+  2.0's.
+- The scan chains are those of release 2.0. The two new flops are not in a
+  chain, so ATPG patterns must be generated again for the release 2.2
+  netlist, which holds two non-scan flops, and after scan shift the block
+  must be reset before use, as before.
+- Power at the workload, setup and hold slack, static drop and cell area
+  are given against release 2.0 in the run record Release 2.2.
 

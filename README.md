@@ -17,6 +17,54 @@ about 4:3.
 
 ![Release 2.0 (left, 230.6 x 139.3 um) and release 2.1 (right, 190.8 x 139.3 um) at the same scale: register files, PHY macros on the south edge, clock wires](runs/compact_small.png)
 
+## Release 2.2
+
+Release 2.2 adds the uncorrectable-error summary bits `UE_SEEN` to
+`STATUS` (bit 1 for channel 0, bit 9 for channel 1) and reads `ID` as
+0x5744_0002 (Interface Specification, sections 10.6 and 10.7). It is a
+metal-only ECO of the routed release 2.0 layout: 18 spare cells of five
+groups take the change, no cell is added, removed, resized or moved, and
+42 nets are routed again, on twelve masks (V1 to M7; M1, the base layers
+and the grid's layers M8, V7, V8 and M9 are unchanged). `rtl/`, `tb/` and
+`model/` stay at release 2.0, and the change stands as patches in `eco/`
+(`make eco-src`); `make eco-layout` builds the ECO layout in
+`build/metal_eco` from the release 2.0 layout, and `make eco-signoff`
+signs it off under `signoff/wdp_metal_eco.toml` (name `wdp-metal-eco`).
+Releases 2.0 and 2.1 build and sign off as before. The compact derivative
+does not take the change. The patch is derived in the Design Plan,
+section 7.4, and its trials, figures, mask list and pictures are in
+`runs/metal_eco.rst`; the Integration Notes, section 14, say what the
+chip takes.
+
+The figures below come from the recorded sign-off runs: release 2.0 on
+the build of commit 0e24b0f, release 2.1 on the build of commit 6778888,
+and release 2.2 from `make eco-signoff SIGNOFF_ARGS=--record` on the build
+of commit 895254b with the bench patches of dbfa652 (`runs/metal_eco.rst`,
+section 4.1), all in `runs/signoff.csv`. All three ended SIGNOFF PASS, and
+every own check passed.
+
+| Figure | Goal | Release 2.0 (5:3) | Release 2.1 (4:3) | Release 2.2 (ECO of 2.0) |
+|---|---|---|---|---|
+| Cells added, removed, resized, moved | 0 each (2.2) | | | 0, 0, 0, 0 |
+| Nets routed again | at most 150 (2.2) | | | 42 |
+| Die area | 32,132 (2.0, 2.2), 26,700 (2.1) um2 | 32,131.9 um2 | 26,579.7 um2 | 32,131.9 um2 |
+| Period in `func` | at most 833 ps | 833 ps | 833 ps | 833 ps |
+| Setup slack at SS | at least 0 | +25.7 ps | +24.9 ps | +27.9 ps |
+| Hold slack at SS and FF | at least 0 | +21.4, +9.8 ps | +31.0, +11.1 ps | +21.4, +9.8 ps |
+| Power at the workload | at most 150 mW | 146.0 mW | 146.4 mW | 145.2 mW |
+| Standard cells | at most 20.0 mW | 19.2 mW | 19.6 mW | 19.0 mW |
+| Cell area | at most 9,600 um2 | 9,321.2 um2 | 9,311.7 um2 | 9,321.2 um2 |
+| Static IR drop, worse rail | at most 3% (21 mV) | 2.13% | 2.01% | 2.13% |
+| Signal wire | reported | 568,868 um | 561,840 um | 569,384 um |
+
+Open for release 2.2: the derivative stays at release 2.0; only one
+sign-off mutant falls in the new logic; no ATPG run was made, and the two
+new flops are out of the scan chains; the own reset and clock checks leave
+the spare cells out by name; the mask list was not minimized (a route
+below M5 was not tried); and the items of release 2.0 below stand
+(`runs/metal_eco.rst`, section 6). The release run of the tagged commit is
+recorded in `runs/release.rst`, section 1, added after the tag.
+
 ## Release 2.1
 
 Release 2.1 lays the release 2.0 netlist, pins, pin order, modes, bench

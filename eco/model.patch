@@ -47,7 +47,7 @@
          if raised and self.first_error is None and "FIRST_ERR" not in clear:
 --- a/model/tests/test_channel.py
 +++ b/model/tests/test_channel.py
-@@ -739,3 +739,150 @@
+@@ -739,3 +739,152 @@
      bench.dram_read(burst(151))
      bench.idle(2)
      assert bench.channel.counters["STRAY"] == 0xFFFF
@@ -134,17 +134,19 @@
 +    bench.dram_read(burst(311), data_flips=(codes.lane_bit(1, 37),))
 +    bench.idle(8)
 +    bench.dram_read(burst(312))
++    bench.idle(4)
++    names = {name for _, name, _ in bench.events()}
++    assert names == {"ING_CE", "DRN_CE", "RD_CE", "ISSUE_STATE", "ISSUE_SPACING", "STRAY"}
++    assert bench.channel.counter("UE_SEEN") == 0
++
++    # The poisoning merge needs an uncorrectable new word, whose ING_UE is cleared first.
 +    bench.write(12, burst(313), 0xFFFF0000, data_flips=(128 + 1, 128 + 9))
 +    bench.idle(4)
 +    bench.step(clear=("STATUS",))
 +    bench.notice(12)
 +    bench.dram_read(burst(314))
 +    bench.idle(14)
-+
-+    names = {name for _, name, _ in bench.events()}
-+    assert {"ING_CE", "DRN_CE", "RD_CE", "ISSUE_STATE", "ISSUE_SPACING", "STRAY",
-+            "MRG_POISON"} <= names
-+    assert [event for event in bench.events() if event[1] in ("DRN_UE", "RD_UE", "MRG_UE")] == []
++    assert [name for _, name, _ in bench.events()][-2:] == ["ING_UE", "MRG_POISON"]
 +    assert bench.channel.counter("UE_SEEN") == 0
 +
 +

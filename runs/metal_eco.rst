@@ -275,15 +275,15 @@ corrected errors, poison, violations and stray data leave it clear     no other 
 UE_SEEN kept by reads and other writes, both cleared by one STATUS     clear rule
 write
 a reset clears UE_SEEN                                                 reset
-a STATUS write beside an uncorrectable event wins                      clear beside an event, 98 trials
+a STATUS write beside an uncorrectable event wins                      clear beside an event, 162 trials
 =====================================================================  =================================
 
 Every check of the counters in every run also judges the channel's bit,
 which the bench expects set by each uncorrectable event, stopped counter
-or not. The saturation parts of the run ``regs`` judge it beside counters
-driven to 0xFFFF; whether those parts clear the bit between saturation
-and a later event was not read, so the stopped-counter rule may rest on
-that judgement alone.
+or not. The stopped-counter rule is checked in the run ``regs``, after its
+flood, for ING_UE and DRN_UE at 0xFFFF; RD_UE and MRG_UE are not run up to
+0xFFFF, because stopping a counter takes 65,535 events (about 1 s of the
+bench's 40 s).
 On the release 2.2 RTL every run passes in the sign-off bench and the
 gate-level runs (sign-off gatesim, 20 of 20 items), ``make
 eco-bench-4state`` passes all ten runs in four states, and ``make
@@ -306,8 +306,16 @@ sign-off tool's, and no further mutant of the new logic was run.
 6 Not checked, open
 ===================
 
-- Only one sign-off mutant falls in the new logic. The new logic's
-  mutants were not drawn on their own.
+- Only one sign-off mutant falls in the new logic. Eleven hand-made faulty
+  copies of ``wdp_regs`` (the bit's register, set term, read bits and ID)
+  were run in the simulator, and each failed the release 2.2 bench; they
+  are not kept as sign-off faults.
+- The clear-beside-event sweep assumes that a read and a write started in
+  the same cycle act on the registers in the same cycle, which the RTL
+  does and the Interface Specification, section 10.1, does not state. A
+  lone MRG_UE is reached only by breaking the issue-spacing rule, because
+  a legal failing merge raises RD_UE first. The bench skips the bit while
+  drain counts are uncertain and the bit is expected to be 0.
 - No ATPG run was made for release 2.2. The two new flops are not in a
   scan chain, and the faults of the 18 spare cells (about 0.03% of the
   design's by pin count) are tested only through ``reg_rdata``.

@@ -2,7 +2,69 @@
 Releases
 ========
 
-1 Release 2.1
+1 Release 2.2
+=============
+
+Release 2.2 is the commit tagged ``v2.2`` (commit 127a4fe): release 2.0,
+its compact derivative and the metal-only ECO of release 2.0, built from
+one checkout. In a fresh clone of that commit beside the lock folder, with
+an empty build folder, on 23 December 2026 (8 layout threads, sign-off
+``-j 6`` each), ``make synth`` ran first, and then ``make signoff
+SIGNOFF_ARGS=--release`` (``wdp``), ``make LAYOUT=compact signoff
+SIGNOFF_ARGS=--release`` (``wdp-compact``) and, once the release 2.0 GDS
+was written, ``make eco-signoff SIGNOFF_ARGS=--release``
+(``wdp-metal-eco``) ran side by side. Their wall times were 1,916 s,
+1,798 s and 2,127 s (the last counted from the start of the run), 2,139 s
+(35.7 minutes) for the whole run. All three verdicts are SIGNOFF PASS
+under the release bars, and every own check passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS wdp: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks: all passed
+   SIGNOFF PASS wdp-compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks: all passed
+   PASS  frozen       11 of 11 items passed, 196 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS wdp-metal-eco: 31 passed; not applicable: antenna, levels, faults
+   eco-patch-check: the committed patch is the generated one
+   gds_layers: PASS base, pin and grid layers unchanged, 12 metal and via layers changed (V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7)
+   own checks: all passed
+
+Release 2.0 rebuilt byte for byte: its final DEF (9fd9dab0...), database
+(405a6dec...) and its 15 hand-off views equal those of the release 2.1 run
+(section 2). The derivative's final DEF (2593310c...) and 15 views equal
+those of section 2 too. The ECO's final DEF (63d2c4a7...), database
+(d1e7cc58...), GDS (09c96d39...) and 15 hand-off views equal those of the
+recorded ECO build (run record Release 2.2, section 4.1). The hand-off
+checks of the ECO views passed on that build at 833 ps. The ECO's manifest:
+
+=====================  =========  ================================================================
+File                   Bytes      SHA-256
+=====================  =========  ================================================================
+``phy_dfi_dp.lef``     94021      af83efdf0830a3cb3c28e9ac31206013553823200a3211588c509d0d45d8752b
+``phy_dfi_dp_ff.lib``  9477       3e282d949817b3e6c0930dffa7a81a85993d5c7ac014735f42365ad9d0b3b762
+``phy_dfi_dp_ss.lib``  9540       f41357f78750bf6e35200abb3a209f1e6c1d517b910b680ffd10342a246de951
+``phy_dfi_dp_tt.lib``  9517       02e9352982449d4bb9bfd061938d06d8779858631115bccfb89921f170ce65a6
+``pin_order.txt``      35621      44d76db7d08a97abefd351a04b32025da8bf56dda42318793901d5cc78e6b151
+``spare_cells.txt``    46115      c7adcbcefc85551f18a3cadad2987a21638fa4acd4c19a4f6e9f911f79d69d4a
+``wdp.gds``            102720890  09c96d3947dd63f0ff4bbd1abd81225538f9f02a4b0f71d5e18185fb7d666d06
+``wdp.lef``            323457     d8c3faaf0e3e000e6541b424bc7fa1bd5d3348a1855231869bcddb3a37464f6f
+``wdp.spef``           78758222   3b3d00fbd4f43065557946fb44e870e62badec1e3b99d28f94f711026dbef822
+``wdp.v``              13052697   4d076a8b01bf54590caf4db8868b79e1ec7c69ab9507ff80368a58c4c6707365
+``wdp_ff.lib``         3977558    cc2a9b0125fe3a8835600f2ef9964a156101aa86bbfeefa966214f20b135795d
+``wdp_func.sdc``       644740     a0d79ea328bc31960e1349b182d89e11aee570469f027781458959a7a17844b5
+``wdp_shift.sdc``      644742     69b302ca1f442b6fb7e560d8ca22053f07d6672d40bda60a703f395f1ca48655
+``wdp_ss.lib``         3947619    3429cf4ff4460dba2fa35e1e4c7436a6bfdcfecd8fae146501939f21ecc17c02
+``wdp_tt.lib``         4017890    8f1b355137b43e23e5a3e70e6f70b971f54975a005581ff6be89b3e29471bd36
+=====================  =========  ================================================================
+
+CI (``.ci/run`` on a clean clone of the tag, with an empty home folder)
+passed in 13 min 3 s.
+
+
+2 Release 2.1
 =============
 
 Release 2.1 is the commit tagged ``v2.1`` (commit c372d9f): release 2.0
@@ -67,7 +129,7 @@ same clone afterwards passed (``check_lef``, and ``check_liberty`` flat and
 model at SS and FF, at 833 ps).
 
 Release 2.0 rebuilt byte for byte: its final DEF (9fd9dab0...), database
-(405a6dec...) and all 15 hand-off views equal the manifest of section 2.
+(405a6dec...) and all 15 hand-off views equal the manifest of section 3.
 The derivative's final DEF (2593310c...), database (7094380c...) and all 15
 views equal those of the recorded build of run record Release 2.1, section
 3. The derivative's manifest:
@@ -93,7 +155,7 @@ File                   Bytes      SHA-256
 =====================  =========  ================================================================
 
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 is the commit tagged ``v2.0`` (commit bac5dc5), the 833 ps
@@ -172,7 +234,7 @@ the same final DEF and the same 15 views. It was moved because
 the tool include (commits 1d85a04 and 1907b89).
 
 
-3 Release 1.3
+4 Release 1.3
 =============
 
 Release 1.3 is the commit tagged ``v1.3`` (commit ddb6a36). ``make signoff
@@ -242,12 +304,12 @@ File                   Bytes      SHA-256
 The block LEF (d8c3faaf...) is the file of releases 1.1 and 1.2.
 
 
-4 Release 1.3, first candidate
+5 Release 1.3, first candidate
 ==============================
 
 This section records the first release 1.3 candidate, commit a6c98b3,
 which carried the tag ``v1.3`` until the area goal was met; release 1.3
-is the commit of section 3.
+is the commit of section 4.
 
 ``make signoff SIGNOFF_ARGS=--release`` was run once in a fresh clone of
 the commit a6c98b3, beside the lock folder, with an empty
@@ -304,7 +366,7 @@ File                   Bytes     SHA-256
 =====================  ========  ================================================================
 
 
-5 Release 1.2
+6 Release 1.2
 =============
 
 5.1 Run
@@ -385,7 +447,7 @@ block LEF is byte for byte that of release 1.1 (SHA-256 d8c3faaf...).
     build/handoff/wdp_ss.lib              3864659  64d1785e14a8870252cb02f9ff6cc77586dd8483d02e55eb06c084bc2ea0e66b
     build/handoff/wdp_tt.lib              3943950  8f320ab37b5871e62c275f143db2942dac6a8147942b8af294788310e10e449b
 
-The release 1.1 manifest (section 6.2) still carries the GDS
+The release 1.1 manifest (section 7.2) still carries the GDS
 checksum of a file with its write time in it, which no rebuild reproduces.
 The hand-off checks (``make handoff-checks``) were run on these views in
 a scratch checkout of the same layout and passed (Integration Notes,
@@ -406,7 +468,7 @@ their LEF pins. Mutant 22 of the draw with seed 1221 still survives
 50.
 
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 6.1 Run
@@ -497,7 +559,7 @@ apply. The DRC deck ran on 68 of the die's 336 windows and took the
 register files and PHY macros as black boxes at their LEF pins.
 
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 7.1 Run

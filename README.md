@@ -62,8 +62,10 @@ sign-off mutant falls in the new logic; no ATPG run was made, and the two
 new flops are out of the scan chains; the own reset and clock checks leave
 the spare cells out by name; the mask list was not minimized (a route
 below M5 was not tried); and the items of release 2.0 below stand
-(`runs/metal_eco.rst`, section 6). The release run of the tagged commit is
-recorded in `runs/release.rst`, section 1, added after the tag.
+(`runs/metal_eco.rst`, section 6). Release 2.2 is the commit tagged `v2.2` (127a4fe). Its release run on a
+clean checkout of that commit ended SIGNOFF PASS for all three
+configurations, with every own check passing (`runs/release.rst`,
+section 1, added after the tag).
 
 ## Release 2.1
 
@@ -109,7 +111,7 @@ configurations with 30 checks passed each, and every own check and
 hand-off check passed. Release 2.0 rebuilt from it with its final DEF and
 all 15 hand-off views byte for byte those of its release, and the
 derivative with those of its recorded build (`runs/release.rst`, section
-1, added after the tag). Release 2.0 is the commit tagged `v2.0`
+2, added after the tag). Release 2.0 is the commit tagged `v2.0`
 (bac5dc5).
 
 ## Targets and results
@@ -245,7 +247,7 @@ tagged `v2.0` (bac5dc5). Its release run, `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of that commit (23.5 minutes
 from an empty build folder), ended SIGNOFF PASS with 30 checks passed,
 every own check passed, and all 15 hand-off views equal to those of the
-recorded build byte for byte (`runs/release.rst`, section 2, added after
+recorded build byte for byte (`runs/release.rst`, section 3, added after
 the tag).
 
 
@@ -288,7 +290,7 @@ Release 1.3 is the commit tagged `v1.3` (ddb6a36). Its release run, `make
 signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit (24.6
 minutes from an empty build folder), ended SIGNOFF PASS with 30 checks
 passed, every own check passed, and all 15 hand-off views equal to those
-of the recorded build byte for byte (`runs/release.rst`, section 3).
+of the recorded build byte for byte (`runs/release.rst`, section 4).
 
 A checkout of `v1.2` still builds both of its layouts, but its lock check
 now fails there: the lock holds the release 1.2 bench in `tb/`, and that
@@ -316,7 +318,7 @@ views are new, and setup slack went from +56.5 to +54.2 ps. The ECO, its
 trials and its checks are recorded in `runs/eco.rst`. Release 1.2 is the
 commit tagged `v1.2`; its release run, `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of that commit, is recorded in
-`runs/release.rst` (section 5), added after the tag.
+`runs/release.rst` (section 6), added after the tag.
 
 ### Release 1.1
 

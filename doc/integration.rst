@@ -16,7 +16,9 @@ The chip has two instances, one for each pair of channels. The scheduler
 partition abuts the north edge and the PHY analog slice abuts the south
 edge. The die is 230.634 x 139.320 um and the core 228.474 x 137.160 um
 (Design Plan, section 10.2). The ports, the protocol the scheduler must keep
-and the registers are defined in the Interface Specification.
+and the registers are defined in the Interface Specification. These notes
+describe the block as delivered, with ``MERGE_ENTRIES`` = 48 (``PARAMS``
+reads 0x0080_2030).
 
 Release 1.2 is an ECO on the layout of release 1.1. It adds the check of
 the completing merge's slot in the cycle before its ``chC_merge_valid``

@@ -39,7 +39,8 @@ Item                           Value    Notes
 =============================  =======  ==========================================
 Write queue slots              128      per channel, addressed by the slot number
 Read-command FIFO              32       notices per channel
-``MERGE_ENTRIES``              32       merge tracker entries per channel, 16 to 48
+``MERGE_ENTRIES``              48       merge tracker entries per channel, as
+                                        delivered (16 to 48)
 Quiet window                   128      cycles after reset
 Longest read (scheduler rule)  120      cycles from notice to last data cycle
 =============================  =======  ==========================================
@@ -174,11 +175,13 @@ Ready                  Low in
                        while the read-command FIFO holds 32 notices
 =====================  ====================================================================
 
-``chC_rdcmd_ready`` is low in the cycle after the 32nd outstanding notice is
-accepted. A notice leaves the FIFO when the second half of its data is taken
-from the macro, and ``chC_rdcmd_ready`` is high again no later than three
-cycles after that second half was at ``phyC_rx_valid``. It does not depend
-on the merge tracker (rule 2 of section 7.2).
+``chC_rdcmd_ready`` is low in the cycle after the 32nd notice in the FIFO is
+accepted. A notice leaves the FIFO in the cycle after the first half of its
+data is taken from the macro, and ``chC_rdcmd_ready`` is high again three
+cycles after that first half was at ``phyC_rx_valid``. Up to 33 notices can
+therefore be outstanding: 32 in the FIFO and one whose first half has
+arrived. ``chC_rdcmd_ready`` does not depend on the merge tracker (rule 2 of
+section 7.2).
 
 The north outputs ``chC_rd_valid`` and ``chC_merge_valid`` are one-cycle
 pulses with no handshake. The data, check bits, flags and slot that go with
@@ -384,8 +387,8 @@ The macro presents read data in two DFI cycles. After reset, or after the
 previous burst, the first valid cycle at ``dfi_rddata_valid`` is taken as a
 first half and the next valid cycle as its second half. The halves normally
 come in consecutive cycles, but the block takes the next valid cycle
-whatever the gap. When the second half is taken the oldest notice leaves the
-read-command FIFO and decides where the burst goes.
+whatever the gap. The oldest notice leaves the read-command FIFO in the
+cycle after the first half is taken, and decides where the burst goes.
 
 Each lane is checked and, when read correction is enabled, corrected with
 the link code. The fabric check bits of the returned data are then formed
@@ -497,7 +500,9 @@ although the completion of cycle m+4 has already set READY or FAILED. A
 write there is WRITE_BUSY, a merge notice MERGE_STATE and an issue
 ISSUE_STATE, whether the merge passes or fails. The event then takes effect
 as in any other cycle, so the state and the data are those that the
-completion and the event give together. The table below states them.
+completion and the event give together. The table below states them. In
+rules 3 and 4 the pulse cycle counts as after the pulse: from it on, the
+slot is checked as READY or FAILED.
 
 ==============  =============  ======================================================
 Event in m+5    Merge          State and data
@@ -587,8 +592,9 @@ Rule  Block check                      Obligation
                                        At most ``MERGE_ENTRIES`` merge notices are outstanding, each from
                                        its acceptance to its ``chC_merge_valid`` pulse.
 3     ISSUE_STATE                      A masked slot is issued only after its ``chC_merge_valid`` without
-                                       ``chC_merge_err``. An unmasked slot is issued no earlier than 4
-                                       cycles after its write was accepted.
+                                       ``chC_merge_err`` (the pulse cycle counts as after it). An
+                                       unmasked slot is issued no earlier than 4 cycles after its write
+                                       was accepted.
 4     ISSUE_SPACING, WRITE_BUSY,       Issues on one channel are at least 2 cycles apart. A slot is not
       MERGE_STATE                      written while a merge for it is in flight. A merge notice comes in
                                        a later cycle than the slot's write.
@@ -631,10 +637,10 @@ written in one cycle     undefined read-during-write data, so no unknown value r
                          after the slot's write was accepted, so after it landed. A merge is
                          granted only on a free read port and after its old burst arrived, at least
                          10 cycles after a notice that itself came after the slot's write. A merged
-                         slot can be issued from the cycle before its pulse, so its read follows
-                         the write-back. The write-back reservation keeps ingress writes out of
-                         cycle m+5. Only traffic flagged WRITE_BUSY, ISSUE_STATE or MERGE_STATE can
-                         cause it (an issue exactly 3 cycles after its write, for example).
+                         slot is issued from its pulse on, after the write-back. The write-back
+                         reservation keeps ingress writes out of cycle m+5. Only traffic flagged
+                         WRITE_BUSY, ISSUE_STATE or MERGE_STATE can cause it (an issue exactly 3
+                         cycles after its write, for example).
 Merge-buffer entry       Never read and written in one cycle. An entry is granted only after its
                          buffer write was sampled, and is reused only after its write-back in cycle
                          m+5.
@@ -650,7 +656,11 @@ Clear beside an event    A register write that clears a counter, a log or a ``UE
 Access near an event     An event reaches the registers a fixed number of cycles after its cause,
                          at most 8, and the delay differs by event. The order of a register access
                          and an event caused less than 8 cycles before it is free, and so is the
-                         order of events caused less than 8 cycles apart.
+                         order of events caused less than 8 cycles apart. An access is placed in
+                         its start cycle t. An event is caused in the cycle in which its write,
+                         issue or notice is accepted, in which its read's second half or its stray
+                         valid cycle is at ``phyC_rx_valid``, or in which its merge's
+                         ``chC_merge_valid`` pulses.
 Request while pending    ``reg_req`` is ignored and gets no acknowledge.
 First errors, one cycle  The lowest code is logged.
 =======================  ===========================================================================
@@ -670,9 +680,12 @@ is the first cycle after release.
 Cycles            Behaviour
 ================  ============================================================
 a to a+2          The block still works. Transfers taken in these cycles are
-                  lost.
+                  lost. A register transfer started in a is acknowledged in
+                  a+2, and one started in a+1 or a+2 is not.
 a+3 to b+3        Every ``ready`` and ``reg_ack`` is low, and the logic is in
-                  reset. Narrow outputs take their reset values from a+4.
+                  reset. Narrow outputs take their reset values from a+4. A
+                  pulse or a DFI write cycle at the macro pins can still
+                  appear in a+3, and none appears from a+4.
 R = b+4           ``chC_wr_ready`` and ``chC_issue_ready`` are high and a
                   transfer offered in this cycle is taken. A register request
                   is taken. The quiet window starts.
@@ -714,12 +727,14 @@ cycle t, and ``reg_ack`` is high for exactly one cycle, in cycle t+2. For a
 read, ``reg_rdata`` carries the value from cycle t+2 until the next
 acknowledge. After the acknowledge of a write, ``reg_rdata`` is not
 specified. ``reg_req`` in cycles t+1 and t+2 is ignored, so a new transfer can start
-in cycle t+3.
+in cycle t+3. A read started in cycle t returns the register's value in
+cycle t+1, and a write acts at the end of cycle t+1.
 
 Each address selects one 32-bit register. An unmapped address reads 0, and
 writes to it or to a read-only register are ignored. Unused bits read 0. A
-burst that is in the pipeline within 8 cycles of a ``CTRL`` write may be
-handled with either setting.
+burst whose write or issue is accepted, or whose second read half is at
+``phyC_rx_valid``, less than 8 cycles before or after the start of a
+``CTRL`` write may be handled with either setting.
 
 10.2 Register map
 -----------------
@@ -732,7 +747,7 @@ Address         Name            Access  Reset        Content
 ==============  ==============  ======  ===========  ===============================================
 0x00            ``ID``          RO      0x5744_0002  identification (0x5744_0001 before release 2.2)
 0x01            ``CTRL``        RW      0x0000_0707  correction enables (section 10.3)
-0x02            ``PARAMS``      RO      0x0080_2020  [7:0] ``MERGE_ENTRIES``, [15:8] FIFO depth 32,
+0x02            ``PARAMS``      RO      0x0080_2030  [7:0] ``MERGE_ENTRIES``, [15:8] FIFO depth 32,
                                                      [31:16] quiet window 128
 0x03            ``STATUS``      RO/WC   0x0000_0101  [0] channel 0 quiet window active (RO),
                                                      [1] channel 0 ``UE_SEEN`` (WC, section 10.6),
@@ -754,8 +769,8 @@ Address         Name            Access  Reset        Content
 R/WC means that the register is read as usual and that any write clears it
 to 0, whatever the data. In ``STATUS`` the WC bits 1 and 9 clear on any
 write to address 0x03, whatever the data, and the RO bits 0 and 8 do not
-change. The ``PARAMS`` value shown is that for
-``MERGE_ENTRIES`` = 32. ``STATUS`` reads 0x0000_0101 in the first cycles
+change. The ``PARAMS`` value shown is that of the
+delivered block, with ``MERGE_ENTRIES`` = 48. ``STATUS`` reads 0x0000_0101 in the first cycles
 after a reset, and bits 0 and 8 clear when their channel's quiet window
 ends.
 

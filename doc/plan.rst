@@ -784,8 +784,8 @@ assumed (13,500 against about 10,000), but the other cells number about
 32,900 against the plan's 40,000, so the design is smaller in cells and
 larger in flip-flop area than estimated. Note that legal traffic keeps at most about 38 entries busy: 32 merge
 notices can wait in the read-command FIFO, and at one burst every two
-cycles about six more sit between the FIFO pop and the entry's release at
-m+5. At 48 entries the bound of protocol rule 2 therefore does not bind a
+cycles about six more sit between the FIFO pop, in the cycle after the
+first half of the old burst is taken, and the entry's release at m+5. At 48 entries the bound of protocol rule 2 therefore does not bind a
 scheduler that keeps the other rules, and a full tracker is reached only by
 breaking one of them (the bench does so with issues one cycle apart). No
 logic is added to reach the count. The specification's ``cells`` limit is a

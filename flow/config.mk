@@ -15,9 +15,13 @@ export FLOW_VARIANT                  = base
 export CORNER                        = WC
 export ASAP7_USE_VT                  = LVT RVT SLVT
 
+# The release 2.0 to 2.2 layouts were routed against the release 2.0 PHY
+# abstract, which is kept so that they rebuild exactly. The release 2.3 ECO
+# sets WDP_PHY_LEF to the corrected abstract, which is the one handed off.
+export WDP_PHY_LEF                  ?= $(WDP_ROOT)/views/phy_dfi_dp_rel20.lef
 export ADDITIONAL_LEFS               = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
                                        $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
-                                       $(WDP_ROOT)/views/phy_dfi_dp.lef
+                                       $(WDP_PHY_LEF)
 export ADDITIONAL_LIBS               = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
                                        $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
                                        $(WDP_ROOT)/views/phy_dfi_dp_ss.lib

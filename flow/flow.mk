@@ -46,7 +46,8 @@ SYNTH_NETLIST       := $(SYNTH_DIR)/wdp.v
 
 SYNTH_RTL           := $(sort $(wildcard $(WDP_ROOT)/rtl/*.sv))
 FLOW_FUNC_SDC       := $(WDP_ROOT)/constraints/wdp_func.sdc
-FLOW_PHY_LEF        := $(WDP_ROOT)/views/phy_dfi_dp.lef
+# The PHY abstract that the release 2.0 to 2.2 layouts were routed against
+FLOW_PHY_LEF        := $(WDP_ROOT)/views/phy_dfi_dp_rel20.lef
 FLOW_PHY_LIB_SS     := $(WDP_ROOT)/views/phy_dfi_dp_ss.lib
 
 # ----------------------------------------------------------------------------

@@ -61,6 +61,39 @@ if {$kind eq "lef"} {
     if {$removed == 0} {
         utl::error FLW 991 "no M9 blockage found in $output"
     }
+
+    # The pins are written in database order, in which a database read from
+    # DEF holds the supply pins first and one built by the flow holds them
+    # last. They are put last, so that the same pins give the same file.
+    set head {}
+    set signal_pins {}
+    set supply_pins {}
+    set tail {}
+    set pin {}
+    foreach line $kept {
+        if {[regexp {^  PIN (\S+)$} $line -> name]} {
+            set pin [list $line]
+            set pin_name $name
+        } elseif {$pin ne {}} {
+            lappend pin $line
+            if {$line eq "  END $pin_name"} {
+                if {[lsearch -regexp $pin {^\s*USE (POWER|GROUND) ;}] >= 0} {
+                    lappend supply_pins {*}$pin
+                } else {
+                    lappend signal_pins {*}$pin
+                }
+                set pin {}
+            }
+        } elseif {$signal_pins eq {} && $supply_pins eq {}} {
+            lappend head $line
+        } else {
+            lappend tail $line
+        }
+    }
+    if {$pin ne {} || $supply_pins eq {}} {
+        utl::error FLW 992 "the pins of $output could not be read"
+    }
+    set kept [concat $head $signal_pins $supply_pins $tail]
     set stream [open $output w]
     puts -nonewline $stream [join $kept "\n"]
     close $stream

@@ -11,6 +11,8 @@ SIGNOFF_CORES  ?= 8
 
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/flow/eco.mk
+include $(ROOT)/flow/eco2.mk
+include $(ROOT)/flow/phy_abstract.mk
 
 .PHONY: ci test model-test docs-check function bench mutants coverage early model deps
 
@@ -20,12 +22,17 @@ include $(ROOT)/flow/eco.mk
 
 # The order puts the quick checks first, so a broken source fails early.
 # The compact derivative's layout is placed, proved and checked the same way.
-# The release 2.2 copy of the sources runs its model tests and bench.
-ci: docs-check model-test function bench-4state eco-ci flow-ci early flow-ci-compact
+# The release 2.3 copy of the sources runs its model tests and bench, and
+# its new runs must fail on the release 2.2 RTL. The PHY abstract and the
+# checks of the wiring over it are run on their bad inputs.
+ci: docs-check model-test function bench-4state eco2-ci phy-checks flow-ci early flow-ci-compact
 	@echo "CI: all steps passed"
 
-.PHONY: eco-ci
+# The release 2.2 copy, outside CI since release 2.3
+.PHONY: eco-ci phy-checks
 eco-ci: eco-model-test eco-bench eco-bench-4state
+
+phy-checks: phy-abstract-views check-phy-abstract check-phy-abstract-selftest check-macro-wires-selftest
 
 .PHONY: flow-ci-compact
 flow-ci-compact:

@@ -1,5 +1,5 @@
 # ============================================================================
-#  metal_eco.tcl   Release 2.2 change on spare cells, metal only
+#  metal_eco.tcl   Spare-cell change on a routed layout, metal only
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -76,6 +76,13 @@ while {[gets $patch line] >= 0} {
             $iterm connect $net
             lappend changed $net
             incr moved
+        }
+        reroute {
+            set net [$block findNet [lindex $fields 1]]
+            if {$net eq "NULL"} {
+                utl::error FLW 994 "no net [lindex $fields 1]"
+            }
+            lappend changed $net
         }
         default {
             utl::error FLW 993 "patch line not understood: $line"

@@ -140,9 +140,13 @@ below.
   edge.
 * VDD and VSS are M4 strips along both long edges.
 * A 4 um halo surrounds the macro.
-* Obstructions cover M1 to M5 over the macro, except that M5 is left open
-  above the M4 supply strips, so that the block's grid can reach them with
-  V4 and V5 arrays.
+* Obstructions cover M1 to M5 over the macro. M5 is left open only over
+  the M4 supply strips and the wide-metal spacing (72 nm) around them, so
+  that the block's grid can reach them with V4 and V5 arrays, and around
+  each M5 pin by one spacing (24 nm), so that a wire reaches the pin on
+  its own track only. The pin rows' obstructions carry a design rule width
+  of 24 nm for that reason. No routing track is left anywhere else over
+  the macro (``make check-phy-abstract``).
 
 The Liberty views are written for the SS, TT and FF corners and hold the
 timing below, the same at every corner.
@@ -501,9 +505,11 @@ orientation, and 18 spare cells take the new logic (Design Plan, section
 7.4). The software-visible change is in the Interface Specification,
 sections 10.6 and 10.7: ``ID`` reads 0x5744_0002, and ``STATUS`` bits 1
 and 9 (``UE_SEEN``) show an uncorrectable error of channel 0 and 1 since
-the last write to ``STATUS``. A handler reads ``STATUS``, writes it back
-at once and then reads the counters and ``FIRST_ERR`` of each channel
-whose bit was set.
+the last write to ``STATUS``. A handler reads ``STATUS``, writes back the
+value it read at once and then reads the counters and ``FIRST_ERR`` of
+each channel whose bit was set. Release 2.2 clears both bits on that
+write whatever the data, so it can lose an event that arrives between the
+read and the write (section 15).
 
 The GDS differs from that of release 2.0 on the layers below, by a
 layer-by-layer comparison of the two files (``make gds-layers``, run
@@ -551,3 +557,77 @@ View                   Release 2.2 against release 2.0
 - Power at the workload, setup and hold slack, static drop and cell area
   are given against release 2.0 in the run record Release 2.2.
 
+
+
+15 Release 2.3 for the integrator
+=================================
+
+Release 2.3 is the routed release 2.2 layout changed on metal and vias
+only. Every cell, fill and tap cell keeps its master, place and
+orientation, and 8 more spare cells take the change (Design Plan, section
+7.5). It mends three faults, which the earlier releases keep, as the table
+below shows.
+
+=====================================================  =================================
+Fault                                                  Releases that keep it
+=====================================================  =================================
+``MRG_POISON`` counts a merge whose old burst was      1.0 to 2.2, and the derivative
+uncorrectable (Interface Specification, 10.4)          of release 2.1
+A write to ``STATUS`` clears both ``UE_SEEN`` bits     2.2
+whatever the data, so the handler can lose an event
+Block wires on M5 over the PHY macros' north pin       1.0 to 2.2, and the derivative
+rows, and a PHY abstract that leaves M4 and M5         of release 2.1
+tracks open over the macro (section 3)
+=====================================================  =================================
+
+The software-visible change is in the Interface Specification, sections
+10.2, 10.6 and 10.7: ``STATUS`` bits 1 and 9 are write 1 to clear, and
+``MRG_POISON`` counts only merges that poisoned a word. ``ID`` still reads
+0x5744_0002. A handler reads ``STATUS``, writes back the value it read at
+once, and then reads the counters and ``FIRST_ERR`` of each channel whose
+bit was set; this serves releases 2.2 and 2.3 alike.
+
+The chip's router must read the release 2.3 PHY abstract
+(``phy_dfi_dp.lef`` of the hand-off), which obstructs M1 to M5 over the
+macro but for the pins and the supply strips (section 3). The block itself
+has no regular-net wire over either macro on M1 to M5 other than its pin
+connections (``make check-macro-wires`` on the final DEF). The GDS differs
+from that of release 2.2 on the layers below (``make gds-layers`` against
+the release 2.2 GDS, run record Release 2.3).
+
+================  ===============================================================
+Layers            Release 2.3 against release 2.2
+================  ===============================================================
+changed           V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 (12 masks)
+unchanged         every base layer up to V0, M1 (same geometry, 7 more shapes
+                  that overlap others), V7, M8, V8, M9, pins and labels
+================  ===============================================================
+
+The views change as listed below.
+
+=====================  ==========================================================
+View                   Release 2.3 against release 2.2
+=====================  ==========================================================
+``wdp.lef``            unchanged, byte for byte, the release 2.0 LEF
+``phy_dfi_dp.lef``     the corrected abstract (section 3)
+``wdp.v``              8 more spare cells rewired, the D pins of both
+                       ``event_poison`` flops and two pins of release 2.2's spare
+                       cells moved to new nets, no cell added, removed, resized or
+                       moved
+``wdp_*.lib``          new models from the ECO layout, ports within 0.8 ps of the
+                       flat layout at SS
+``wdp.spef``           new extraction
+``wdp.gds``            new, on the masks above, with fixed dates (section 9)
+``wdp_*.sdc``          the same budgets, counted from another register near the
+                       mean clock arrival
+                       (``u_channel1.u_merge.old_fixed_q[178]``)
+``pin_order.txt``      unchanged
+``spare_cells.txt``    the 26 cells that releases 2.2 and 2.3 use are marked
+                       ``used``
+=====================  ==========================================================
+
+- The clock tree, its cells and the macro clock leads are release 2.2's,
+  and the new cells are combinational, so the scan chains and the two
+  non-scan flops of release 2.2 are unchanged.
+- Power at the workload, setup and hold slack, static drop and cell area
+  are given against release 2.2 in the run record Release 2.3.

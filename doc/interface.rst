@@ -749,10 +749,10 @@ Address         Name            Access  Reset        Content
 0x01            ``CTRL``        RW      0x0000_0707  correction enables (section 10.3)
 0x02            ``PARAMS``      RO      0x0080_2030  [7:0] ``MERGE_ENTRIES``, [15:8] FIFO depth 32,
                                                      [31:16] quiet window 128
-0x03            ``STATUS``      RO/WC   0x0000_0101  [0] channel 0 quiet window active (RO),
-                                                     [1] channel 0 ``UE_SEEN`` (WC, section 10.6),
+0x03            ``STATUS``      RO/W1C  0x0000_0101  [0] channel 0 quiet window active (RO),
+                                                     [1] channel 0 ``UE_SEEN`` (W1C, section 10.6),
                                                      [8] channel 1 quiet window active (RO),
-                                                     [9] channel 1 ``UE_SEEN`` (WC, section 10.6)
+                                                     [9] channel 1 ``UE_SEEN`` (W1C, section 10.6)
 0x10+16C+0      ``ING_CE``      R/WC    0            [15:0] counter
 0x10+16C+1      ``ING_UE``      R/WC    0            [15:0] counter
 0x10+16C+2      ``DRN_CE``      R/WC    0            [15:0] counter
@@ -767,9 +767,9 @@ Address         Name            Access  Reset        Content
 ==============  ==============  ======  ===========  ===============================================
 
 R/WC means that the register is read as usual and that any write clears it
-to 0, whatever the data. In ``STATUS`` the WC bits 1 and 9 clear on any
-write to address 0x03, whatever the data, and the RO bits 0 and 8 do not
-change. The ``PARAMS`` value shown is that of the
+to 0, whatever the data. In ``STATUS`` a W1C bit (1 or 9) clears on a write
+to address 0x03 whose data has that bit set, and is left as it is where the
+data bit is 0. The RO bits 0 and 8 do not change. The ``PARAMS`` value shown is that of the
 delivered block, with ``MERGE_ENTRIES`` = 48. ``STATUS`` reads 0x0000_0101 in the first cycles
 after a reset, and bits 0 and 8 clear when their channel's quiet window
 ends.
@@ -850,33 +850,48 @@ Set                by every event of the channel that reaches ``ING_UE``, ``DRN_
                    ``RD_UE`` or ``MRG_UE``, in the cycle in which the event reaches its
                    counter, also when that counter has stopped at 0xFFFF; the bit then
                    reads 1 from the next cycle
-Clear              by any register write to address 0x03, whatever the data, in the
-                   cycle in which a write clears a counter (a write that starts in
-                   cycle t clears at the end of cycle t+1); both channels' bits clear
+Clear              by a register write to address 0x03 whose ``reg_wdata`` has the bit
+                   set (bit 1 for channel 0, bit 9 for channel 1), in the cycle in
+                   which a write clears a counter (a write that starts in cycle t
+                   clears at the end of cycle t+1); a bit written as 0 is left as it is
 Clear beside set   the clear wins and the event is lost for the bit, as for the counters
                    (section 8, Clear beside an event)
 Other bits         bits 0 and 8 stay read-only; a write to ``STATUS`` changes nothing else
 =================  ===================================================================
 
-A software handler reads ``STATUS`` and writes it at once, which clears
-both bits. For each channel whose ``UE_SEEN`` bit was set, it then reads
-that channel's ``ING_UE``, ``DRN_UE``, ``RD_UE`` and ``MRG_UE`` counters
-and its ``FIRST_ERR`` log, and writes each to clear it. An event after the
-write to ``STATUS`` sets the bit again, so the bit misses no event. An
-event between the read of a counter and its clearing write is lost from
-that counter's count, as before release 2.2, and a handler that needs
-every event reads the counters without clearing them and takes the
-differences.
+A software handler reads ``STATUS`` and at once writes back the value it
+read, which clears the bits that were read as 1. For each channel whose
+``UE_SEEN`` bit was set, it then reads that channel's ``ING_UE``,
+``DRN_UE``, ``RD_UE`` and ``MRG_UE`` counters and its ``FIRST_ERR`` log,
+and writes each to clear it. An event after the read's sample sets a bit
+that was read as 0, and the write leaves that bit set. An event of a
+channel whose bit was read as 1 is counted before the handler reads that
+channel's counters. So every uncorrectable event shows either in the read
+of ``STATUS`` or in the bit after the write. An event between the read of
+a counter and its clearing write is lost from that counter's count, and a
+handler that needs every event reads the counters without clearing them
+and takes the differences.
 
-10.7 Changes of release 2.2
----------------------------
+10.7 Release differences
+------------------------
 
-Release 2.2 adds the ``UE_SEEN`` bits of section 10.6 and reads ``ID`` as
-0x5744_0002. Releases 2.0 and 2.1 read ``ID`` as 0x5744_0001 and ``STATUS``
-bits 1 and 9 as 0, and ignore writes to ``STATUS``. The compact
-derivative (release 2.1) stays at release 2.0. Nothing else differs:
-ports, timing references, latencies, throughput and every other register
-are the same in all three releases.
+The releases differ in the registers below only. Ports, timing references,
+latencies, throughput and every other register are the same in all of
+them, and the compact derivative (release 2.1) behaves as release 2.0.
+
+======================  =====================  =====================  =====================
+Item                    2.0 and 2.1            2.2                    2.3
+======================  =====================  =====================  =====================
+``ID``                  0x5744_0001            0x5744_0002            0x5744_0002
+``STATUS`` bits 1, 9    read 0, writes         ``UE_SEEN``, cleared   ``UE_SEEN``, write 1
+                        ignored                by any write           to clear (10.6)
+``MRG_POISON``          also counts a merge    also counts a merge    counts merges that
+                        whose old burst was    whose old burst was    poisoned a word
+                        uncorrectable          uncorrectable          (10.4)
+======================  =====================  =====================  =====================
+
+A handler that writes back the ``STATUS`` value it read serves releases
+2.2 and 2.3 alike.
 
 
 11 Open items

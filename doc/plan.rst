@@ -599,6 +599,80 @@ carry only the grid, so the change needs new masks for M1 to M7 and V0 to
 V6 at most (the run record lists those that changed).
 
 
+7.5 Release 2.3 metal-only change
+---------------------------------
+
+Release 2.3 corrects two register rules on the routed release 2.2 layout,
+with metal and via changes only, and takes every block wire off the PHY
+macros on M1 to M5 (Interface Specification, sections 10.4, 10.6 and
+10.7). ``event_poison`` of each channel's merge unit no longer rises for a
+merge whose old burst was uncorrectable, and a write to ``STATUS`` clears
+``UE_SEEN`` bit 1 or 9 only where its data has that bit set.
+
+The patch is found and mapped by script from the netlist of the patched
+RTL and the release 2.2 layout's netlist, in which the two spare flops of
+release 2.2 are taken as ``ue_seen_q``. Random simulation from matching
+register states shows that only ``event_poison`` of both channels and the
+two ``ue_seen_q`` registers get new next-state functions. The nets that
+the patch reads are named in the release 2.2 patch or are the QN pins of
+the registers below.
+
+==============================  ===================================  ==============================
+Function                        Net                                  Driver
+==============================  ===================================  ==============================
+old ``event_poison`` D, ch0     ``u_channel0.u_merge._03836_``       NOR2xp33 at x 44.7 um
+old ``event_poison`` D, ch1     ``u_channel1.u_merge._04261_``       NOR2xp33 at x 146.0 um
+!``stage_failed_q[5]``, ch0     ``u_channel0.u_merge._00041_``       its QN, at x 30.4 um
+!``stage_failed_q[5]``, ch1     ``u_channel1.u_merge._00041_``       its QN, at x 205.8 um
+!``reg_wdata[1]`` of the write  ``u_regs._0432_``                    QN of ``ctrl_wdata_q[1]``
+!``reg_wdata[9]`` of the write  ``u_regs._0435_``                    QN of ``ctrl_wdata_q[4]``
+STATUS decode, reset, strobe    ``eco_status_buf``, ``_0826_``,      release 2.2 (section 7.4)
+                                ``_0750_``
+==============================  ===================================  ==============================
+
+In each channel the new D of ``event_poison`` is the old D AND the
+complement of ``stage_failed_q[5]``. That flop stands 38 um (channel 0)
+and 75 um (channel 1, x plus y) from ``event_poison``, whose old D comes
+from a NOR2xp33, so a spare buffer beside the flop carries the complement
+across and the AND3 takes the nearest free group to the NOR2 and
+``event_poison`` (8 and 17 um from the NOR2). The clear of channel 0's bit, which
+release 2.2 shared with channel 1, now takes the STATUS decode AND
+``reg_wdata[1]``, and channel 1's bit gets a clear of its own with
+``reg_wdata[9]``. ``ctrl_wdata_q`` holds only QN, so the decode is inverted
+once and each product is a NOR2 of complements. The table gives the patch
+cell by cell.
+
+=====================  =========================  ===============================================
+Term                   Spare cell                 Inputs
+=====================  =========================  ===============================================
+ch0 failed             ``spare_ch0_r2_c1_buf``    ``u_channel0.u_merge._00041_``
+ch0 ``event_poison``   ``spare_ch0_r3_c2_and3``   old D, ch0 failed twice; output to the D pin
+ch1 failed             ``spare_ch1_r2_c5_buf``    ``u_channel1.u_merge._00041_``
+ch1 ``event_poison``   ``spare_ch1_r2_c1_and3``   old D, ch1 failed twice; output to the D pin
+!STATUS decode         ``spare_ch0_r3_c4_inv``    ``eco_status_buf``
+STATUS and bit 1       ``spare_ch0_r2_c2_nor2``   !STATUS decode, ``_0432_``; output to B2 of the
+                                                  release 2.2 clear AO22
+STATUS and bit 9       ``spare_ch0_r2_c5_nor2``   !STATUS decode, ``_0435_``
+ch1 clear              ``spare_ch0_r3_c6_ao22``   ``_0826_`` twice, ``_0750_``, STATUS and bit 9;
+                                                  output to A of the ch1 next-state NOR2
+=====================  =========================  ===============================================
+
+The release 2.2 layout was routed against an abstract that left M5 open
+in the PHY pin rows and 144 nm bands open on M4 and M5 beside each supply
+strip. The ECO reads the release 2.2 DEF with the corrected abstract
+(Integration Notes, section 3), in which 48 nets have wires over the
+macros, all on M5 in the north pin rows: 22 nets that do not reach the PHY
+drop a V5 there, and 26 nets to DFI pins land their V5 on the pin, ten of
+them partly beyond its inner end. Their wires are removed and routed
+again with the patch's nets. No wire used the bands beside the strips.
+
+The nets routed again are the eight new output nets, the ten existing
+nets that gain or lose a pin (two failed complements, two old D nets, two
+``ctrl_wdata_q`` complements, the STATUS decode, reset, strobe and the
+release 2.2 clear), the eight tie nets of the groups used and the 48 nets
+over the macros, 74 in all. The sign-off goal allows 150. As in release
+2.2, M8, M9, V7 and V8 carry only the grid and must not change.
+
 8 Power grid
 ============
 

@@ -279,7 +279,8 @@ eco2-macro-wires:
 # Sign-off of the ECO layout, then its own checks: the patch against a
 # fresh generation, the layers that differ from the release 2.2 GDS, the
 # wires over the macros, the abstract, and release 2.0's own checks.
-eco2-signoff: eco2-src $(ECO2_SYNTH_NETLIST) $(ECO2_RESULTS)/6_final.gds eco2-handoff eco2-rebuilt-views
+eco2-signoff: eco2-src $(ECO2_SYNTH_NETLIST) $(ECO2_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def \
+              eco2-handoff eco2-rebuilt-views
 	cd $(WDP_ROOT); status=0; \
 	signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_OUT) || status=1; \
 	$(ECO_MAKE) eco2-patch-check || status=1; \
@@ -299,10 +300,10 @@ eco2-signoff: eco2-src $(ECO2_SYNTH_NETLIST) $(ECO2_RESULTS)/6_final.gds eco2-ha
 # and build nothing.
 ECO2_PICTURE        := $(WDP_ROOT)/build/metal_eco2/eco_region.png
 ECO2_CELL_LEFS       = $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ASAP7_DIR)/lef/fakeregfile_128x64.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef $(ECO2_PHY_LEF)
-ECO2_PICTURE_AREA   ?= 30 80 200 130
+ECO2_PICTURE_AREA   ?= 0 0 230.634 139.32
 ECO2_RPT             = $(ECO2_REPORTS)/6_0_metal_eco.rpt
 
-.PHONY: eco2-picture eco2-grt-overflow
+.PHONY: eco2-picture eco2-macro-pictures
 eco2-picture:
 	test -f $(ECO2_RESULTS)/6_final.def -a -f $(ECO2_RPT) || { \
 	    echo "eco2-picture: FAIL no ECO layout, and this target only reads results"; exit 1; }
@@ -314,17 +315,20 @@ eco2-picture:
 	test -f $(ECO2_PICTURE)
 	echo "eco2-picture: $(ECO2_PICTURE)"
 
-ECO2_GRT_PNG        := $(WDP_ROOT)/build/metal_eco2/grt_overflow.png
-ECO2_GRT_SUMMARY    := $(WDP_ROOT)/build/metal_eco2/grt_overflow.txt
+# A stretch of the north pin row of u_phy0 in the release 2.2 and 2.3
+# layouts, with the nets that release 2.2 routes over the macro drawn
+ECO2_MACRO_AREA     ?= 78 30.3 88 31.5
+ECO2_MACRO_PICTURES := $(WDP_ROOT)/build/metal_eco2/macro_22.png $(WDP_ROOT)/build/metal_eco2/macro_23.png
 
-eco2-grt-overflow:
-	test -f $(ECO2_RESULTS)/6_final.def -a -f $(ECO2_LOGS)/6_0_metal_eco.log || { \
-	    echo "eco2-grt-overflow: FAIL no ECO layout, and this target only reads results"; exit 1; }
-	command -v convert >/dev/null && test -f $(GRT_OVERFLOW_FONT) || { \
-	    apt-get update -q && apt-get install -y -q imagemagick fonts-dejavu-core; }
-	router=$$($(ROUTE_OVERFLOW) $(ECO2_LOGS)/6_0_metal_eco.log $(ECO2_REPORTS)/6_0_metal_eco_congestion.rpt); \
-	python3 -B $(WDP_ROOT)/scripts/grt_overflow.py $(ECO2_REPORTS)/6_0_metal_eco_congestion.rpt \
-	    --router "$$router" --def $(ECO2_RESULTS)/6_final.def --lef $(filter-out $(FLOW_PHY_LEF),$(GRT_OVERFLOW_LEFS)) $(ECO2_PHY_LEF) \
-	    --font $(GRT_OVERFLOW_FONT) --title "wdp-metal-eco2, incremental global route" \
-	    --png $(ECO2_GRT_PNG) --summary $(ECO2_GRT_SUMMARY)
-	cat $(ECO2_GRT_SUMMARY)
+eco2-macro-pictures:
+	test -f $(ECO_RESULTS)/6_final.def -a -f $(ECO2_RESULTS)/6_final.def || { \
+	    echo "eco2-macro-pictures: FAIL no layouts, and this target only reads results"; exit 1; }
+	for release in 22 23; do \
+	    def=$$([ $$release = 22 ] && echo $(ECO_RESULTS) || echo $(ECO2_RESULTS))/6_final.def; \
+	    $(FLOORPLAN_CHECK_ENV) PICTURE_DEF=$$def PICTURE_PNG=$(WDP_ROOT)/build/metal_eco2/macro_$$release.png \
+	        PICTURE_AREA="$(ECO2_MACRO_AREA)" PICTURE_RESOLUTION=0.005 CELL_LEFS="$(ECO2_CELL_LEFS)" PICTURE_CELLS="" \
+	        PICTURE_NETS="$$(grep -v '^#' $(ECO2_REROUTE))" \
+	        $(PICTURE_RUN) -gui $(WDP_ROOT)/flow/eco_picture.tcl > $(ECO2_LOGS)/6_macro_picture_$$release.log 2>&1; \
+	    test -f $(WDP_ROOT)/build/metal_eco2/macro_$$release.png || exit 1; \
+	done
+	echo "eco2-macro-pictures: $(ECO2_MACRO_PICTURES)"

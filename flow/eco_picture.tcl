@@ -16,7 +16,11 @@ foreach name $::env(PICTURE_CELLS) {
 foreach name $::env(PICTURE_NETS) {
     select -type Net -name $name -highlight 1
 }
-save_image -area $::env(PICTURE_AREA) -resolution 0.05 \
+set resolution 0.05
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -area $::env(PICTURE_AREA) -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
     $::env(PICTURE_PNG)

@@ -78,6 +78,9 @@ ECO spares 2           ECO on extraction     -485.3    --        +75.0      --  
 2.1 trial C            global route          +22.9     0         +11.7      62 tracks       --         9,470
 2.1 trial C            finish, extracted     +23.0     0         +10.5      --              0 router   --
 2.1 final (trial B)    sign-off, full        +24.9     0         +11.1      --              0          9,312
+2.3 trial 1            detailed route        --        --        --         --              32 router  --
+2.3 trial 2            sign-off, partial     +27.8     0         +9.8       --              0 router   --
+2.3 final (trial 3)    sign-off, full        +27.8     0         +9.8       --              0          9,321
 =====================  ====================  ========  ========  =========  ==============  =========  ==========
 
 The ECO rows on extraction give the worst setup and hold slack at the six
@@ -122,6 +125,12 @@ the tree's 120 um cluster span (commit 6778888) and is the final layout,
 and trial C copies the clock gates for every 32 registers. Overflow counts
 the global-route tracks over capacity at the end of global routing. Trial
 A's sign-off failed only on the standard-cell power goal.
+The rows of release 2.3 (24 December 2026, build folder
+``build/metal_eco2``) are recorded in ``metal_eco2.rst``: trial 1 left 32
+router markers between the grid's M5 and the new PHY obstruction, trial
+2's partial sign-off (slack, electrical, frozen, routing, equiv, macros)
+failed on one slew, and trial 3, built from commit 590c0b2, is the layout
+of the release.
 
 2 Records
 =========
@@ -134,7 +143,7 @@ clocks, cell growth, spare cells and the three-cycle issue test in
 ``recovery.rst``, the 833 ps speed grade of release 2.0 in
 ``speed_grade.rst``, the compact derivative of release 2.1 in
 ``compact.rst``, the metal-only ECO of release 2.2 in ``metal_eco.rst``,
-and the releases in ``release.rst``. The survivors of
+that of release 2.3 in ``metal_eco2.rst``, and the releases in ``release.rst``. The survivors of
 the mutant draw with seed 1221 and the bench parts that catch them are
 recorded in ``mutants.rst``.
 
@@ -203,7 +212,11 @@ figures; the configuration that compared them left the mainline with the
 ECO path. The rows of ``wdp-compact`` come from the layout of release 2.1
 (``make LAYOUT=compact signoff SIGNOFF_ARGS=--record`` on the build of
 commit 6778888, 23 December 2026; run record Release 2.1, section 3), and
-left the rows of ``wdp`` unchanged.
+left the rows of ``wdp`` unchanged. The rows of ``wdp-metal-eco`` come
+from the release 2.2 layout (run record Release 2.2, section 4.1), and
+those of ``wdp-metal-eco2`` from the release 2.3 layout (``make
+eco2-signoff SIGNOFF_ARGS=--record`` on the build of commit 590c0b2, 24
+December 2026; run record Release 2.3, section 4.1).
 
 5 Sign-off from a clean checkout
 ================================

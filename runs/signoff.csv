@@ -70,3 +70,21 @@ wdp-metal-eco,setup_slack_ns,0.027901
 wdp-metal-eco,synth_cells,51411
 wdp-metal-eco,timed_endpoints,64286
 wdp-metal-eco,wire_length_um,569384
+wdp-metal-eco2,bench_drain_bursts_per_cycle,0.5
+wdp-metal-eco2,bench_ingress_bursts_per_cycle,1
+wdp-metal-eco2,bench_mixed_ingress_bursts_per_cycle,0.894
+wdp-metal-eco2,bench_read_latency_cycles,5
+wdp-metal-eco2,bench_write_latency_cycles,5
+wdp-metal-eco2,cell_area_um2,9321.24
+wdp-metal-eco2,cell_power_mw,19.0412
+wdp-metal-eco2,core_area_um2,31337.5
+wdp-metal-eco2,die_area_um2,32131.9
+wdp-metal-eco2,excepted_endpoints,0
+wdp-metal-eco2,exceptions,2
+wdp-metal-eco2,hold_slack_ns,0.009805
+wdp-metal-eco2,period_ns,0.833
+wdp-metal-eco2,power_mw,145.248
+wdp-metal-eco2,setup_slack_ns,0.027825
+wdp-metal-eco2,synth_cells,50946
+wdp-metal-eco2,timed_endpoints,64286
+wdp-metal-eco2,wire_length_um,569813

@@ -17,6 +17,62 @@ about 4:3.
 
 ![Release 2.0 (left, 230.6 x 139.3 um) and release 2.1 (right, 190.8 x 139.3 um) at the same scale: register files, PHY macros on the south edge, clock wires](runs/compact_small.png)
 
+## Release 2.3
+
+Release 2.3 mends three faults in one metal-only ECO of the routed
+release 2.2 layout (`runs/metal_eco2.rst`, section 1):
+
+- a merge whose old burst was uncorrectable counted `MRG_POISON`, though
+  it writes no word (releases 1.0 to 2.2 and the derivative 2.1);
+- a write to `STATUS` cleared both `UE_SEEN` bits whatever the data, so
+  the documented handler lost an event between its read and its write
+  (release 2.2); the bits are now write 1 to clear, and the handler writes
+  back the value it read (Interface Specification, sections 10.2, 10.6 and
+  10.7);
+- the PHY macro abstract left M4 and M5 tracks open over the macro, and the
+  released layouts route 48 nets on M5 over the macros' north pin rows
+  (releases 1.0 to 2.2 and the derivative 2.1). The corrected abstract
+  (`views/phy_dfi_dp.lef`, Integration Notes, section 3) obstructs M1 to
+  M5 but for the pins and the supply strips, and the release 2.3 layout
+  has no block wire over the macros on M1 to M5 other than pin
+  connections.
+
+The change stands as patches in `eco2/`, applied after those of `eco/`
+(`make eco2-src`); `make eco2-layout` builds the layout in
+`build/metal_eco2` from the release 2.2 layout, read with the corrected
+abstract, and `make eco2-signoff` signs it off under
+`signoff/wdp_metal_eco2.toml` (name `wdp-metal-eco2`) and runs the own
+checks. 8 spare cells take the change, no cell is added, removed, resized
+or moved, and 82 nets are routed again, on the same twelve masks as
+release 2.2 (V1 to M7). The patch is derived in the Design Plan, section
+7.5, and the Integration Notes, section 15, say what the chip takes. Each
+fault has a test that fails on release 2.2 and passes on release 2.3 (the
+bench runs `poison_failed` and `status_handler`, `make eco2-bench-before`
+in CI, and the own checks `check-phy-abstract` and `check-macro-wires`);
+their failing lines are in the run record, section 2.
+
+The layouts of releases 2.0 to 2.2 were routed against the old abstract,
+which the generator still writes to `views/phy_dfi_dp_rel20.lef` so that
+they rebuild unchanged, and they keep the faults above. The release 2.2
+patches, bench and targets (`eco/`, `make eco-*`) stay, since release 2.3
+is built on their layout; CI runs the release 2.3 bench in place of the
+release 2.2 one.
+
+The release 2.3 figures come from `make eco2-signoff SIGNOFF_ARGS=--record`
+on the build of commit 590c0b2, which ended SIGNOFF PASS (30 passed) with
+every own check passing (`runs/metal_eco2.rst`, section 4.1, and the
+`wdp-metal-eco2` rows of `runs/signoff.csv`): setup +27.8 ps, hold +21.7 ps
+at SS and +9.8 ps at FF, 145.2 mW at the workload (19.0 mW in standard
+cells), cell area 9,321.2 um2, static drop 2.13%, signal wire 569,813 um,
+30 of 30 and 20 of 20 mutants caught.
+
+Open for release 2.3: `FIRST_ERR` cannot show the `MRG_POISON` fault (the
+counters do); `ID` stays 0x5744_0002, so software cannot tell 2.3 from
+2.2; the abstract's pin channels assume minimum-width PHY metal beside the
+pins, which the PHY's own layout must confirm; the derivative 2.1 keeps
+all three faults; and the items of release 2.2 below stand except those
+it closes (`runs/metal_eco2.rst`, section 6).
+
 ## Release 2.2
 
 Release 2.2 adds the uncorrectable-error summary bits `UE_SEEN` to
@@ -366,8 +422,9 @@ the macros as black boxes.
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | layout settings and hooks (floorplan, macros, pins, power grid, scan, ties, clock tree, spares, routing, views) |
 | `scripts/` | pin order, floorplan and hand-off checks, cell classes, the project's own sign-off checks |
-| `signoff/` | the sign-off configurations (`wdp.toml` for release 2.0 and `wdp_compact.toml` for release 2.1, both including `wdp_common.toml`), locked limits and the list of open items |
-| `release/` | the released block LEF (unchanged since release 1.1), Liberty models and spare list of release 2.0, and in `release/compact/` those of release 2.1 |
+| `signoff/` | the sign-off configurations (`wdp.toml` for release 2.0, `wdp_compact.toml` for release 2.1, `wdp_metal_eco.toml` for release 2.2 and `wdp_metal_eco2.toml` for release 2.3, all including `wdp_common.toml`), locked limits and the list of open items |
+| `eco/`, `eco2/` | the patches of releases 2.2 and 2.3 on `rtl/`, `tb/` and `model/`, their spare-cell patches and design files |
+| `release/` | the released block LEF (unchanged since release 1.1), Liberty models and spare list of release 2.0, and in `release/compact/`, `release/metal_eco/` and `release/metal_eco2/` those of releases 2.1, 2.2 and 2.3 |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names a tool: synthesis script, make include, equivalence driver, versions |
 
@@ -378,7 +435,9 @@ is a required tool: only its verdict SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | specification tables, reference model tests, bench, coverage and mutants, four-state bench, and for each layout the flow through placement with its checks, equivalence and early sign-off |
+| `make ci` (run by `.ci/run`) | specification tables, reference model tests, bench, coverage and mutants, four-state bench, the release 2.3 model tests and bench (also on the release 2.2 RTL, where its new runs must fail), the PHY abstract checks and their self-tests, and for each layout the flow through placement with its checks, equivalence and early sign-off |
+| `make eco2-layout`, `make eco2-signoff` | the release 2.3 layout in `build/metal_eco2`, its hand-off views, sign-off and own checks (`make eco2-paths`, `eco2-picture`, `eco2-macro-pictures` read its results) |
+| `make check-phy-abstract`, `make check-macro-wires` | the PHY abstract, and the block wires over the PHY macros in a DEF (`MACRO_WIRES_DEF`), with `-selftest` targets |
 | `make model` | the protocol models, outside CI |
 | `make signoff` | builds the layout from a clean checkout to GDS, writes the hand-off views, and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) |
 | `make LAYOUT=compact ...` | any layout target for the release 2.1 derivative, in `build/compact` (`make LAYOUT=compact signoff` signs it off under `signoff/wdp_compact.toml`) |

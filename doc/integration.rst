@@ -576,8 +576,9 @@ uncorrectable (Interface Specification, 10.4)          of release 2.1
 A write to ``STATUS`` clears both ``UE_SEEN`` bits     2.2
 whatever the data, so the handler can lose an event
 Block wires on M5 over the PHY macros' north pin       1.0 to 2.2, and the derivative
-rows, and a PHY abstract that leaves M4 and M5         of release 2.1
-tracks open over the macro (section 3)
+rows (and on M4 in the derivative), and a PHY          of release 2.1
+abstract that leaves M4 and M5 tracks open over the
+macro (section 3)
 =====================================================  =================================
 
 The software-visible change is in the Interface Specification, sections

@@ -92,8 +92,31 @@ the macros, and passes on the release 2.3 DEF:
 All 147 shapes are V5 drops in the north pin rows (a via, its M5
 enclosure and a patch each). 22 nets that do not reach the PHY drop there
 between the pins, and 26 nets to DFI pins land on the pin, 10 of them
-partly beyond its inner end. No wire used the bands beside the strips.
-Both checks have self-tests of ten bad inputs each, which CI runs.
+partly beyond its inner end. No wire of releases 2.0 and 2.2 used the bands
+beside the strips. The release 2.1 derivative, rebuilt from this checkout
+(its DEF 2593310c... as recorded), has 291 shapes of 92 nets over its
+macros, two of them on M4 and one a V4 in a band beside a strip of
+``u_phy1``. Both checks have self-tests of ten bad inputs each, which CI
+runs.
+
+Sign-off itself shows the fault once it reads the corrected abstract: its
+routing check on the release 2.0 layout (``signoff run signoff/wdp.toml
+--only routing,macros``, 24 December 2026) fails, while it passes on the
+release 2.3 layout (section 4.1).
+
+.. code-block:: text
+
+   fail rules/Short/M5: 60 in .../routing/violations.txt: _0047_ and inst:u_phy0 at 80.892 31.007 um, ...
+   fail rules/Metal_Spacing/M5: 2 in .../routing/violations.txt: inst:u_phy0 and net4371 at 50.700 30.563 um, ...
+   fail rules/Lef58EolKeepOut/M5: 8 in .../routing/violations.txt: _0371_ and inst:u_phy1 at 157.176 31.039 um, ...
+   fail rules/Metal_Spacing/M4: 3 in .../routing/violations.txt: _0321_ and inst:u_phy1 at 142.529 29.004 um, ...
+   fail rules/Lef58SpacingEndOfLine/M4: 1 in .../routing/violations.txt: _0372_ and inst:u_phy1 at 142.556 29.052 um
+   SIGNOFF FAIL wdp (not signed off): 1 passed; failed: routing
+
+The M4 markers are wires just outside ``u_phy1``'s west edge, within the
+spacing of the new M4 obstruction at the strip ends. The configurations of
+releases 2.0, 2.1 and 2.2 read the corrected abstract too, so their full
+sign-off now fails this check, as their layouts keep the fault.
 
 3 Patch and trials
 ==================
@@ -194,7 +217,8 @@ Signal wire                        reported     569,384 um     569,813 um
 Mutants caught, all and control    85%, 70%     30/30, 20/20   30/30, 20/20
 =================================  ===========  =============  =============
 
-The router took eight nets beyond the 74 of the plan. One sign-off mutant
+The router took eight nets beyond the 74 of the plan; which ones, and
+whether they are those beside the macro edges of section 2, was not read. One sign-off mutant
 falls in the new logic (``write_strobe`` stuck at 1 in the ``STATUS``
 clear, caught by ``status_handler``); none lies in ``event_poison``. Three
 copies of its line written outside the draw (the release 2.2 form, one
@@ -305,7 +329,10 @@ the release 2.2 model (12 failures).
 - No ATPG run was made; the eight new cells are combinational, and the
   scan chains are release 2.2's.
 - The mask list was not minimized; a route kept below M5 was not tried.
-- The derivative of release 2.1 keeps all three faults.
+- The derivative of release 2.1 keeps all three faults (92 nets over its
+  macros, section 2), and its sign-off configuration, like those of
+  releases 2.0 and 2.2, now fails sign-off's routing check with the
+  corrected abstract.
 - As for release 2.2: DRC ran on 68 of 336 windows with the macros as black
   boxes, the register-file views are typical only, glitch power is left
   out, and 1,321 RTL compare points rest on random cycles.

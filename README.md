@@ -70,7 +70,10 @@ Open for release 2.3: `FIRST_ERR` cannot show the `MRG_POISON` fault (the
 counters do); `ID` stays 0x5744_0002, so software cannot tell 2.3 from
 2.2; the abstract's pin channels assume minimum-width PHY metal beside the
 pins, which the PHY's own layout must confirm; the derivative 2.1 keeps
-all three faults; and the items of release 2.2 below stand except those
+all three faults (92 nets over its macros, two on M4); the configurations
+of releases 2.0, 2.1 and 2.2 read the corrected abstract, so their full
+sign-off now fails the routing check on those wires (run record, section
+2); and the items of release 2.2 below stand except those
 it closes (`runs/metal_eco2.rst`, section 6).
 
 ## Release 2.2
@@ -86,7 +89,7 @@ and the grid's layers M8, V7, V8 and M9 are unchanged). `rtl/`, `tb/` and
 (`make eco-src`); `make eco-layout` builds the ECO layout in
 `build/metal_eco` from the release 2.0 layout, and `make eco-signoff`
 signs it off under `signoff/wdp_metal_eco.toml` (name `wdp-metal-eco`).
-Releases 2.0 and 2.1 build and sign off as before. The compact derivative
+Releases 2.0 and 2.1 build as before (their sign-off since release 2.3: see above). The compact derivative
 does not take the change. The patch is derived in the Design Plan,
 section 7.4, and its trials, figures, mask list and pictures are in
 `runs/metal_eco.rst`; the Integration Notes, section 14, say what the

@@ -89,7 +89,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_STAMP) $(FLOW_FUNC_SDC) $(FLOW_PHY_LIB_SS) $(WDP_ROO
 # The patch is generated from the release 2.0 layout's netlist and spare
 # list and the netlist of the patched RTL, and committed. make eco-patch
 # writes it again; the ECO's sign-off compares the two.
-ECO_BASE_RESULTS    := $(WDP_ROOT)/build/flow/results/asap7/wdp/base
+ECO_BASE_RESULTS    := $(SYNTH_BUILD)/results/asap7/wdp/base
 ECO_PATCH           := $(WDP_ROOT)/eco/metal_patch.txt
 ECO_PATCH_BUILT     := $(WDP_ROOT)/build/metal_eco/metal_patch.txt
 ECO_PATCH_LIBS      := $(foreach vt,RVT LVT SLVT,"$(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_*")

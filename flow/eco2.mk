@@ -279,7 +279,8 @@ eco2-macro-wires:
 # Sign-off of the ECO layout, then its own checks: the patch against a
 # fresh generation, the layers that differ from the release 2.2 GDS, the
 # wires over the macros, the abstract, and release 2.0's own checks.
-eco2-signoff: eco2-src $(ECO2_SYNTH_NETLIST) $(ECO2_RESULTS)/6_final.gds $(FLOW_RESULTS)/3_place.def \
+eco2-signoff: eco2-src $(ECO2_SYNTH_NETLIST) $(ECO2_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.gds \
+              $(FLOW_RESULTS)/3_place.def \
               eco2-handoff eco2-rebuilt-views
 	cd $(WDP_ROOT); status=0; \
 	signoff run $(ECO2_CONFIG) $(SIGNOFF_ARGS) -j $(SIGNOFF_CORES) --out $(ECO2_SIGNOFF_OUT) || status=1; \

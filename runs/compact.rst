@@ -184,7 +184,7 @@ rebuilt the synthesis and both layouts in the same build folder, because a
 make file had been edited after the synthesis. The rebuild gave the same
 synthesis netlist (sha256 3d9dda06...) and the same final DEFs (9fd9dab0...
 and 2593310c...), so the run read files of the same content. The release
-run (run record Releases, section 1) repeats it from a clean checkout, with
+run (run record Releases, section 3) repeats it from a clean checkout, with
 the same final DEF and the same 15 hand-off views.
 
 The figures against release 2.0 (run record Release 2.0, section 3) are

@@ -2,7 +2,70 @@
 Releases
 ========
 
-1 Release 2.2
+1 Release 2.3
+=============
+
+Release 2.3 is the commit tagged ``v2.3`` (commit 4ef9b35): the metal-only
+ECO of the release 2.2 layout, which the same checkout builds from release
+2.0 through release 2.2. In a fresh clone beside the lock folder, with an
+empty build folder, on 24 December 2026 (8 layout threads, sign-off ``-j
+8``), ``make eco2-signoff SIGNOFF_ARGS=--release`` was first run at commit
+c818166. It built synthesis, the release 2.0 layout from the release 2.0
+abstract, the release 2.2 ECO and the release 2.3 ECO (each start DEF
+checked by its sha256) and its hand-off views, and ended SIGNOFF PASS
+``wdp-metal-eco2`` (31 passed, record 20 of 20) in 26.8 minutes, with every
+own check passing but the GDS layer comparison, which failed because the
+target had not built the release 2.2 GDS that it reads. Commit 4ef9b35
+adds that prerequisite and nothing else, and the same target was run again
+at the tag in the same build folder (24.1 minutes), which built that GDS
+and ran the sign-off and every own check again:
+
+.. code-block:: text
+
+   PASS  frozen       10 of 10 items passed, 183 s
+   PASS  goals        14 of 14 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS wdp-metal-eco2: 31 passed; not applicable: antenna, levels, faults
+   eco2-patch-check: the committed patch is the generated one
+   gds_layers: PASS base, pin and grid layers unchanged, 12 metal and via layers changed (V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7)
+   check-macro-wires: PASS .../metal_eco2/.../6_final.def: no regular-net shape on M1 to M5 over u_phy0, u_phy1 besides 1197 on their own pins (63969 nets read)
+   check-phy-abstract: PASS views/phy_dfi_dp.lef phy_dfi_dp: no minimum wire fits on M1, M2, M3, M4, M5 off the pins and strip footprints, and each of the 581 signal pins can be entered from the edge
+   own checks: all passed
+
+``make eco2-handoff-checks`` passed on the views of the first run. The
+release 2.0 final DEF (9fd9dab0...), the release 2.2 final DEF
+(63d2c4a7...) and the release 2.3 final DEF (cba9745d...), database
+(41be3a28...) and GDS (f8755c6c...) equal those of the recorded build
+(run record Release 2.3, section 4.1), and so do all 15 hand-off views.
+The release 2.1 derivative, rebuilt in the recorded build folder from this
+checkout, gave its released DEF (2593310c...). The manifest of release 2.3:
+
+=====================  =========  ================================================================
+File                   Bytes      SHA-256
+=====================  =========  ================================================================
+``phy_dfi_dp.lef``     118390     c3191abff58c6852763fd3d1f561aa95cf921ec6236410b201098a0c8ce22084
+``phy_dfi_dp_ff.lib``  9477       3e282d949817b3e6c0930dffa7a81a85993d5c7ac014735f42365ad9d0b3b762
+``phy_dfi_dp_ss.lib``  9540       f41357f78750bf6e35200abb3a209f1e6c1d517b910b680ffd10342a246de951
+``phy_dfi_dp_tt.lib``  9517       02e9352982449d4bb9bfd061938d06d8779858631115bccfb89921f170ce65a6
+``pin_order.txt``      35621      44d76db7d08a97abefd351a04b32025da8bf56dda42318793901d5cc78e6b151
+``spare_cells.txt``    46115      b3193b1f86a961f40b51b9bdb94f906308e9aaefa6215d02719185c4cdbeadc0
+``wdp.gds``            102737664  f8755c6c1a7cdb053ce30c51473fdf5f5698c6396b1e2d722e3fe30291f26a5f
+``wdp.lef``            323457     d8c3faaf0e3e000e6541b424bc7fa1bd5d3348a1855231869bcddb3a37464f6f
+``wdp.spef``           79295364   b5971b4135a520dbfe3b005035f46dcb5c86be506aaef3f0fb5402a205ae31e0
+``wdp.v``              13052977   53b411771f37420fa1a968dbfedf00e695875d9fc3035239ff654f8f9e1ed201
+``wdp_ff.lib``         3977676    25bf6a6fea27ee55ae776601ab7bfd812cb53403c9718d6fd5f30f4e711275b9
+``wdp_func.sdc``       633468     5711db33bdb7b9af32ac9a968ff453d9f54fa07979fcea94911c73f478ce01dc
+``wdp_shift.sdc``      633470     d1e7d70064b71d3150375fb19260603793d6082511dfbb7d329557772750f783
+``wdp_ss.lib``         3948063    dfed6d0ba9d9ddac609d0164d22a0d742a791df06fd950184e4048cbd8d6f553
+``wdp_tt.lib``         4017637    9780903fd8c3933a8db4ba3724d02b43830d2633dd25f5d05fe9c073861a71a9
+=====================  =========  ================================================================
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed on
+commit c818166 in 11 min 28 s; the tag differs from it only in the
+prerequisite above.
+
+
+2 Release 2.2
 =============
 
 Release 2.2 is the commit tagged ``v2.2`` (commit 127a4fe): release 2.0,
@@ -34,8 +97,8 @@ under the release bars, and every own check passed:
 
 Release 2.0 rebuilt byte for byte: its final DEF (9fd9dab0...), database
 (405a6dec...) and its 15 hand-off views equal those of the release 2.1 run
-(section 2). The derivative's final DEF (2593310c...) and 15 views equal
-those of section 2 too. The ECO's final DEF (63d2c4a7...), database
+(section 3). The derivative's final DEF (2593310c...) and 15 views equal
+those of section 3 too. The ECO's final DEF (63d2c4a7...), database
 (d1e7cc58...), GDS (09c96d39...) and 15 hand-off views equal those of the
 recorded ECO build (run record Release 2.2, section 4.1). The hand-off
 checks of the ECO views passed on that build at 833 ps. The ECO's manifest:
@@ -64,7 +127,7 @@ CI (``.ci/run`` on a clean clone of the tag, with an empty home folder)
 passed in 13 min 3 s.
 
 
-2 Release 2.1
+3 Release 2.1
 =============
 
 Release 2.1 is the commit tagged ``v2.1`` (commit c372d9f): release 2.0
@@ -129,7 +192,7 @@ same clone afterwards passed (``check_lef``, and ``check_liberty`` flat and
 model at SS and FF, at 833 ps).
 
 Release 2.0 rebuilt byte for byte: its final DEF (9fd9dab0...), database
-(405a6dec...) and all 15 hand-off views equal the manifest of section 3.
+(405a6dec...) and all 15 hand-off views equal the manifest of section 4.
 The derivative's final DEF (2593310c...), database (7094380c...) and all 15
 views equal those of the recorded build of run record Release 2.1, section
 3. The derivative's manifest:
@@ -155,7 +218,7 @@ File                   Bytes      SHA-256
 =====================  =========  ================================================================
 
 
-3 Release 2.0
+4 Release 2.0
 =============
 
 Release 2.0 is the commit tagged ``v2.0`` (commit bac5dc5), the 833 ps
@@ -234,7 +297,7 @@ the same final DEF and the same 15 views. It was moved because
 the tool include (commits 1d85a04 and 1907b89).
 
 
-4 Release 1.3
+5 Release 1.3
 =============
 
 Release 1.3 is the commit tagged ``v1.3`` (commit ddb6a36). ``make signoff
@@ -304,12 +367,12 @@ File                   Bytes      SHA-256
 The block LEF (d8c3faaf...) is the file of releases 1.1 and 1.2.
 
 
-5 Release 1.3, first candidate
+6 Release 1.3, first candidate
 ==============================
 
 This section records the first release 1.3 candidate, commit a6c98b3,
 which carried the tag ``v1.3`` until the area goal was met; release 1.3
-is the commit of section 4.
+is the commit of section 5.
 
 ``make signoff SIGNOFF_ARGS=--release`` was run once in a fresh clone of
 the commit a6c98b3, beside the lock folder, with an empty
@@ -366,10 +429,10 @@ File                   Bytes     SHA-256
 =====================  ========  ================================================================
 
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-5.1 Run
+7.1 Run
 -------
 
 Release 1.2 is the commit tagged ``v1.2`` (commit 7a918bb). ``make signoff
@@ -410,7 +473,7 @@ gave SHA-256 4d584ab6... as in every rebuild since. The ECO layout is byte
 for byte that of the recorded run of commit f8c3e9c (run record ECO,
 section 6).
 
-5.2 Hand-off views
+7.2 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views of the ECO layout below with their
@@ -447,14 +510,14 @@ block LEF is byte for byte that of release 1.1 (SHA-256 d8c3faaf...).
     build/handoff/wdp_ss.lib              3864659  64d1785e14a8870252cb02f9ff6cc77586dd8483d02e55eb06c084bc2ea0e66b
     build/handoff/wdp_tt.lib              3943950  8f320ab37b5871e62c275f143db2942dac6a8147942b8af294788310e10e449b
 
-The release 1.1 manifest (section 7.2) still carries the GDS
+The release 1.1 manifest (section 8.2) still carries the GDS
 checksum of a file with its write time in it, which no rebuild reproduces.
 The hand-off checks (``make handoff-checks``) were run on these views in
 a scratch checkout of the same layout and passed (Integration Notes,
 section 9); they are not part of ``make signoff`` and were not run again
 in the release clone.
 
-5.3 Release bars
+7.3 Release bars
 ----------------
 
 No item was open: the only row of ``signoff/pending`` is the project's own
@@ -468,10 +531,10 @@ their LEF pins. Mutant 22 of the draw with seed 1221 still survives
 50.
 
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-6.1 Run
+8.1 Run
 -------
 
 Release 1.1 is the commit tagged ``v1.1`` (commit c256287). ``make signoff
@@ -509,7 +572,7 @@ the block LEF that of release 1.0, although the 32 scan pins had moved
 with their chains' ends, so the README and the Integration Notes were
 corrected in commit c256287 and the release run was made again on it.
 
-6.2 Hand-off views
+8.2 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views below with their manifest. The LEF and
@@ -548,7 +611,7 @@ the 32 scan pins.
     wdp_ss.lib              3865036  8668bd94293541e09196d7dc595b0ba9e60bfbe6fcf2d964ac3c701783ca843a
     wdp_tt.lib              3943318  0b5ee88af87247234e6e01eec1892fbe95a02e271ab2a661071af188522246fe
 
-6.3 Release bars
+8.3 Release bars
 ----------------
 
 As in release 1.0, no item was open: the only row of ``signoff/pending`` is
@@ -559,10 +622,10 @@ apply. The DRC deck ran on 68 of the die's 336 windows and took the
 register files and PHY macros as black boxes at their LEF pins.
 
 
-8 Release 1.0
+9 Release 1.0
 =============
 
-7.1 Run
+9.1 Run
 -------
 
 Release 1.0 is the commit tagged ``v1.0`` (commit 0511f82). ``make signoff
@@ -596,7 +659,7 @@ layout repeats: its final DEF is byte for byte the closure run's (SHA-256
 3cffb0bb...), and sign-off's record check held the release run within 2%
 of ``runs/signoff.csv``, with the same figures.
 
-7.2 Hand-off views
+9.2 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views below with their manifest. The LEF and
@@ -635,7 +698,7 @@ extracted layout. The released LEF, Liberty models and spare list in
     wdp_ss.lib              3862184  f36fa4f9db2640ed4e507673a5ba984b4cd512638f5b2e8d1c75186f50903ab8
     wdp_tt.lib              3837623  c5c83471b3866ee51dadcbfb183cee833aac5ae337e8f157263ad1730e5d2b79
 
-7.3 Release bars
+9.3 Release bars
 ----------------
 
 With ``--release`` an open item fails the run, and none was open: the only

@@ -12,6 +12,7 @@ SIGNOFF_CORES  ?= 8
 include $(ROOT)/flow/flow.mk
 include $(ROOT)/flow/eco.mk
 include $(ROOT)/flow/eco2.mk
+include $(ROOT)/flow/eco3.mk
 include $(ROOT)/flow/phy_abstract.mk
 
 .PHONY: ci test model-test docs-check function bench mutants coverage early model deps
@@ -22,10 +23,10 @@ include $(ROOT)/flow/phy_abstract.mk
 
 # The order puts the quick checks first, so a broken source fails early.
 # The compact derivative's layout is placed, proved and checked the same way.
-# The release 2.3 copy of the sources runs its model tests and bench, and
-# its new runs must fail on the release 2.2 RTL. The PHY abstract and the
-# checks of the wiring over it are run on their bad inputs.
-ci: docs-check model-test function bench-4state eco2-ci phy-checks flow-ci early flow-ci-compact
+# The release 2.3 and 2.4 copies of the sources run their model tests and
+# benches, and their new runs must fail on the RTL they mend. The PHY
+# abstract and the checks of the wiring over it are run on their bad inputs.
+ci: docs-check model-test function bench-4state eco2-ci eco3-ci phy-checks flow-ci early flow-ci-compact
 	@echo "CI: all steps passed"
 
 # The release 2.2 copy, outside CI since release 2.3

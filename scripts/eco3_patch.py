@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+# ============================================================================
+#  eco3_patch.py   Spare-cell patch of the release 2.4 change
+# ============================================================================
+
+import argparse
+import sys
+
+import eco_patch
+from eco_patch import Netlist, distance, read_def_places, read_functions, \
+    read_netlist, read_spares
+
+CHANNELS = ("u_channel0", "u_channel1")
+
+
+def fail(text):
+    print(f"eco3_patch: FAIL {text}")
+    sys.exit(1)
+
+
+eco_patch.fail = fail
+
+
+# Gates of the change, in each channel:
+#   event_poison D = old D & !stage_failed_q[5]
+# A spare buffer beside stage_failed_q[5] carries its complement (the
+# flop's QN) to an AND3 beside event_poison, because the two flops may
+# stand tens of microns apart. The AND3's third input repeats the second.
+def gate_table():
+    gates = []
+    for channel in range(len(CHANNELS)):
+        gates.append((f"failed{channel}", "buf", [("A", f"{{failed_n:{channel}}}")]))
+        gates.append((f"poison{channel}", "and3",
+                      [("A", f"{{poison_d:{channel}}}"), ("B", f"failed{channel}"),
+                       ("C", f"failed{channel}")]))
+    return gates
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--base-netlist", required=True, help="final netlist of release 2.1")
+    parser.add_argument("--base-def", required=True, help="final DEF of release 2.1")
+    parser.add_argument("--eco-netlist", required=True, help="synthesis of the release 2.4 RTL")
+    parser.add_argument("--spares", required=True, help="spare list of release 2.1")
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--reroute", help="nets to route again, one a line, from check-macro-wires")
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--seeds", type=int, default=8)
+    args = parser.parse_args()
+
+    functions = read_functions(args.liberty)
+    base = Netlist(read_netlist(args.base_netlist), functions)
+    eco = Netlist(read_netlist(args.eco_netlist), functions)
+    places = read_def_places(args.base_def)
+    spares = read_spares(args.spares)
+    seeds = range(1, args.seeds + 1)
+    lines = []
+
+    def note(text=""):
+        lines.append(text)
+        print(text)
+
+    # Registers that differ
+    added = sorted(set(eco.registers) - set(base.registers))
+    removed = sorted(r for r in set(base.registers) - set(eco.registers) if not r.startswith("spare_"))
+    common = sorted(set(eco.registers) & set(base.registers))
+    note(f"Registers: {len(common)} in both netlists, {len(added)} new, {len(removed)} gone")
+    changed = set()
+    for seed in seeds:
+        base_value = base.simulate(seed)
+        eco_value = eco.simulate(seed)
+        for register in common:
+            if base_value(base.d_net(register)) != eco_value(eco.d_net(register)):
+                changed.add(register)
+    note(f"Next state differs at {len(changed)} registers on {len(seeds)} x {eco_patch.PATTERNS} random states")
+    for register in sorted(changed):
+        note(f"  {register}")
+    expected = {f"{unit}.u_merge.event_poison" for unit in CHANNELS}
+    if changed != expected or added or removed:
+        fail("the difference is not the one the patch covers")
+
+    # Existing nets
+    found = {}
+    for channel, unit in enumerate(CHANNELS):
+        found[f"poison_d:{channel}"] = base.d_net(f"{unit}.u_merge.event_poison")
+        found[f"failed_n:{channel}"] = base.qn_net(f"{unit}.u_merge.stage_failed_q[5]")
+    for role, net in sorted(found.items()):
+        note(f"  {role:<14} {net}")
+
+    def net_place(net):
+        if net in base.driver and base.driver[net][0] in places:
+            return places[base.driver[net][0]]
+        return None
+
+    # Spare choice: the buffer nearest the failed flop, the AND3 nearest the
+    # mean of the old D's driver and event_poison
+    near = {}
+    for channel, unit in enumerate(CHANNELS):
+        near[f"failed{channel}"] = [net_place(found[f"failed_n:{channel}"])]
+        near[f"poison{channel}"] = [net_place(found[f"poison_d:{channel}"]),
+                                    places[base.registers[f"{unit}.u_merge.event_poison"]]]
+    free = [spare for spare in spares if spare["state"] == "free"]
+    chosen = {}
+    gates = gate_table()
+    for gate, kind, inputs in gates:
+        points = [point for point in near[gate] if point]
+        if not points:
+            fail(f"no place known for the connections of {gate}")
+        centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+        taken = {spare["name"] for spare in chosen.values()}
+        options = [spare for spare in free if spare["kind"] == kind and spare["name"] not in taken]
+        if not options:
+            fail(f"no free spare {kind} for {gate}")
+        best = min(options, key=lambda spare: distance((spare["x"], spare["y"]), centre))
+        chosen[gate] = dict(best, distance=distance((best["x"], best["y"]), centre))
+
+    connections = []
+    for gate, kind, inputs in gates:
+        for pin, role in inputs:
+            net = found[role.strip("{}")] if role.startswith("{") else f"eco3_{role}"
+            connections.append((chosen[gate]["name"], pin, net))
+        connections.append((chosen[gate]["name"], "Y", f"eco3_{gate}"))
+    for channel, unit in enumerate(CHANNELS):
+        connections.append((base.registers[f"{unit}.u_merge.event_poison"], "D", f"eco3_poison{channel}"))
+
+    # Check of the patch on the netlist
+    patched = {name: (master, dict(pins)) for name, (master, pins) in base.instances.items()}
+    for name, pin, net in connections:
+        if name not in patched:
+            fail(f"no instance {name} to connect")
+        patched[name][1][pin] = net
+    patched_netlist = Netlist(patched, functions)
+    mismatches = []
+    for seed in seeds:
+        patched_value = patched_netlist.simulate(seed)
+        eco_value = eco.simulate(seed)
+        for register in sorted(eco.registers):
+            if patched_value(patched_netlist.d_net(register)) != eco_value(eco.d_net(register)):
+                mismatches.append((seed, register))
+    note(f"Patched netlist against the resynthesised RTL: {len(eco.registers)} registers, "
+         f"{len(seeds)} x {eco_patch.PATTERNS} random states, {len(mismatches)} mismatches")
+    if mismatches:
+        for seed, register in mismatches[:10]:
+            note(f"  seed {seed}: {register}")
+        fail("the patch does not give the new next-state functions")
+
+    # Nets over the PHY macros
+    reroute = []
+    if args.reroute:
+        reroute = [line.strip() for line in open(args.reroute) if line.strip() and not line.startswith("#")]
+        missing = [net for net in reroute if net not in base.driver and net not in base.loads]
+        if missing:
+            fail(f"no net {missing[0]} in the release 2.1 netlist")
+    note(f"Nets over the PHY macros routed again: {len(reroute)}")
+
+    # Report
+    note("")
+    note(f"{'Gate':<10} {'Spare cell':<24} {'x':>7} {'y':>7} {'Distance':>8}  Pins")
+    for gate, kind, inputs in gates:
+        spare = chosen[gate]
+        pins = " ".join(f"{pin}={net}" for name, pin, net in connections if name == spare["name"])
+        note(f"{gate:<10} {spare['name']:<24} {spare['x']:7.2f} {spare['y']:7.2f} {spare['distance']:8.1f}  {pins}")
+    groups = sorted({spare["group"] for spare in chosen.values()})
+    note(f"Spare cells used: {len(chosen)} in {len(groups)} groups ({', '.join(groups)})")
+
+    with open(args.patch, "w") as stream:
+        stream.write("# Spare-cell patch of the release 2.4 change on the release 2.1 layout.\n")
+        stream.write("# Generated by scripts/eco3_patch.py (make eco3-patch); do not edit.\n")
+        stream.write("#\n")
+        for line in lines:
+            stream.write(f"# {line}\n" if line else "#\n")
+        stream.write("#\n")
+        stream.write("# use     SPARE\n# connect INSTANCE PIN NET  (the pin leaves its net; the net is made if new)\n")
+        stream.write("# reroute NET               (its wires are removed and routed again)\n")
+        for gate, kind, inputs in gates:
+            stream.write(f"use     {chosen[gate]['name']}\n")
+        for name, pin, net in connections:
+            stream.write(f"connect {name} {pin} {net}\n")
+        for net in reroute:
+            stream.write(f"reroute {net}\n")
+    print(f"eco3_patch: PASS {len(chosen)} spare cells, {len(reroute)} nets routed again, patch in {args.patch}")
+
+
+if __name__ == "__main__":
+    main()

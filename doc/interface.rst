@@ -745,7 +745,7 @@ The table below lists the registers. Channel C's counters start at
 ==============  ==============  ======  ===========  ===============================================
 Address         Name            Access  Reset        Content
 ==============  ==============  ======  ===========  ===============================================
-0x00            ``ID``          RO      0x5744_0002  identification (0x5744_0001 before release 2.2)
+0x00            ``ID``          RO      0x5744_0002  identification (0x5744_0001 before release 2.2 and in 2.4)
 0x01            ``CTRL``        RW      0x0000_0707  correction enables (section 10.3)
 0x02            ``PARAMS``      RO      0x0080_2030  [7:0] ``MERGE_ENTRIES``, [15:8] FIFO depth 32,
                                                      [31:16] quiet window 128
@@ -877,18 +877,18 @@ and takes the differences.
 
 The releases differ in the registers below only. Ports, timing references,
 latencies, throughput and every other register are the same in all of
-them, and the compact derivative (release 2.1) behaves as release 2.0.
+them, the compact derivative's releases 2.1 and 2.4 included.
 
-======================  =====================  =====================  =====================
-Item                    2.0 and 2.1            2.2                    2.3
-======================  =====================  =====================  =====================
-``ID``                  0x5744_0001            0x5744_0002            0x5744_0002
-``STATUS`` bits 1, 9    read 0, writes         ``UE_SEEN``, cleared   ``UE_SEEN``, write 1
-                        ignored                by any write           to clear (10.6)
-``MRG_POISON``          also counts a merge    also counts a merge    counts merges that
-                        whose old burst was    whose old burst was    poisoned a word
-                        uncorrectable          uncorrectable          (10.4)
-======================  =====================  =====================  =====================
+======================  =====================  =====================  =====================  =====================
+Item                    2.0 and 2.1            2.2                    2.3                    2.4 (derivative)
+======================  =====================  =====================  =====================  =====================
+``ID``                  0x5744_0001            0x5744_0002            0x5744_0002            0x5744_0001
+``STATUS`` bits 1, 9    read 0, writes         ``UE_SEEN``, cleared   ``UE_SEEN``, write 1   read 0, writes
+                        ignored                by any write           to clear (10.6)        ignored
+``MRG_POISON``          also counts a merge    also counts a merge    counts merges that     counts merges that
+                        whose old burst was    whose old burst was    poisoned a word        poisoned a word
+                        uncorrectable          uncorrectable          (10.4)                 (10.4)
+======================  =====================  =====================  =====================  =====================
 
 A handler that writes back the ``STATUS`` value it read serves releases
 2.2 and 2.3 alike.

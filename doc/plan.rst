@@ -673,6 +673,64 @@ release 2.2 clear), the eight tie nets of the groups used and the 48 nets
 over the macros, 74 in all. The sign-off goal allows 150. As in release
 2.2, M8, M9, V7 and V8 carry only the grid and must not change.
 
+7.6 Release 2.4 metal-only change of the derivative
+---------------------------------------------------
+
+Release 2.4 makes the one register change of release 2.3 that the
+derivative needs, on the routed release 2.1 layout and with metal and via
+changes only, and takes every block wire off the PHY macros on M1 to M5.
+``event_poison`` of each channel's merge unit no longer rises for a merge
+whose old burst was uncorrectable (Interface Specification, section 10.4).
+The ``UE_SEEN`` bits and the ``ID`` reading of releases 2.2 and 2.3 are not
+part of the derivative.
+
+The patch is found and mapped by script from the netlist of the patched
+RTL and the release 2.1 layout's netlist. Random simulation from matching
+register states shows that only ``event_poison`` of both channels gets a
+new next-state function. The nets that the patch reads are listed below
+with the places of their drivers in the release 2.1 layout.
+
+==============================  ================================  ===============================
+Function                        Net                               Driver
+==============================  ================================  ===============================
+old ``event_poison`` D, ch0     ``u_channel0.u_merge._03836_``    NOR2xp67 at (42.0, 113.1) um
+old ``event_poison`` D, ch1     ``u_channel1.u_merge._04261_``    NOR2xp33 at (135.0, 112.3) um
+!``stage_failed_q[5]``, ch0     ``u_channel0.u_merge._00041_``    its QN, at (34.9, 116.6) um
+!``stage_failed_q[5]``, ch1     ``u_channel1.u_merge._00041_``    its QN, at (133.9, 77.2) um
+==============================  ================================  ===============================
+
+As in release 2.3, the new D of ``event_poison`` is the old D AND the
+complement of ``stage_failed_q[5]``. The failed flop stands 28 um
+(channel 0) and 35 um (channel 1, x plus y) from ``event_poison``, so a
+spare buffer beside it carries the complement across, and the AND3 takes
+the nearest free group to the old D's driver and ``event_poison``. The
+table gives the patch cell by cell.
+
+=====================  =========================  ===========================================
+Term                   Spare cell                 Inputs
+=====================  =========================  ===========================================
+ch0 failed             ``spare_ch0_r3_c2_buf``    ``u_channel0.u_merge._00041_``
+ch0 ``event_poison``   ``spare_ch0_r3_c3_and3``   old D, ch0 failed twice; output to the D pin
+ch1 failed             ``spare_ch1_r2_c3_buf``    ``u_channel1.u_merge._00041_``
+ch1 ``event_poison``   ``spare_ch1_r3_c3_and3``   old D, ch1 failed twice; output to the D pin
+=====================  =========================  ===========================================
+
+Read with the corrected abstract (Integration Notes, section 3), the
+release 2.1 layout has 291 shapes of 92 nets over the macros, 40 nets over
+``u_phy0`` and 52 over ``u_phy1``. 283 shapes of 90 nets are M5 in the
+north pin rows, within 0.54 um of the macros' north edge. Net ``net8388``
+crosses the south edge of ``u_phy0`` on M5, and net ``_0319_`` reaches
+2.2 um into ``u_phy1`` near its west edge, on M5 and with an M4 wire and
+its V4 against the macro's VSS strip. 31 of the nets reach a
+DFI pin. Their wires are removed and routed again with the patch's nets.
+
+The nets routed again are the four new output nets, the four existing nets
+that gain or lose a pin (two failed complements and two old D nets), the
+four tie nets of the groups used and the 92 nets over the macros, 104 in
+all. The sign-off goal allows 150, as for release 2.3. M8, M9, V7 and V8
+carry only the grid and must not change.
+
+
 8 Power grid
 ============
 

@@ -74,24 +74,38 @@ eco3-bench-4state: eco3-src
 	$(MAKE) --no-print-directory -C $(WDP_ROOT) bench-4state BENCH4_FILES=build/eco3/bench16.f \
 	    BENCH4_DIR=build/eco3/bench4_16 BENCH4_TESTS="$(ECO3_BENCH16_TESTS)"
 
-# The new run on the release 2.1 RTL, which must fail, in a part and not by
-# a crash, a time-out or an unknown run name
+# The new run on the release 2.1 RTL, with 48 tracker entries and with 16,
+# which must fail in a part and not by a crash, a time-out or an unknown
+# run name
 ECO3_BEFORE_TESTS   ?= poison_failed
+ECO3_BEFORE16       := $(WDP_ROOT)/build/eco3/before16
 
 eco3-bench-before: eco3-before
 	sed -e 's#^rtl/#build/eco3/before/rtl/#' -e 's#^tb/#build/eco3/before/tb/#' $(WDP_ROOT)/tb/bench.f \
 	    > $(WDP_ROOT)/build/eco3/before_bench.f
+	rm -rf $(ECO3_BEFORE16)
+	mkdir -p $(ECO3_BEFORE16)
+	cp -r $(ECO3_BEFORE)/rtl $(ECO3_BEFORE16)/
+	sed -i 's/^\(  parameter int MERGE_ENTRIES = \)48$$/\116/' $(ECO3_BEFORE16)/rtl/wdp.sv
+	grep -q '^  parameter int MERGE_ENTRIES = 16$$' $(ECO3_BEFORE16)/rtl/wdp.sv || { \
+	    echo "eco3-bench-before: FAIL no MERGE_ENTRIES default of 48 in wdp.sv to set to 16"; exit 1; }
+	{ sed -e 's#^rtl/#build/eco3/before16/rtl/#' -e 's#^tb/#build/eco3/before/tb/#' $(WDP_ROOT)/tb/bench.f; \
+	    echo "+merge_entries=16"; } > $(WDP_ROOT)/build/eco3/before_bench16.f
 	status=0; \
-	for test in $(ECO3_BEFORE_TESTS); do \
-	    log=$(WDP_ROOT)/build/eco3/before_bench4/$$test.log; \
-	    if $(MAKE) --no-print-directory -C $(WDP_ROOT) bench-4state BENCH4_FILES=build/eco3/before_bench.f \
-	        BENCH4_DIR=build/eco3/before_bench4 BENCH4_TESTS=$$test; then \
-	        echo "eco3-bench-before: FAIL $$test passes on the release 2.1 RTL"; status=1; \
-	    elif ! grep -q "^run $$test ended" $$log || ! grep -q "^PART .* FAILED" $$log; then \
-	        echo "eco3-bench-before: FAIL $$test failed in no part on the release 2.1 RTL"; status=1; \
-	    fi; \
+	for size in 48 16; do \
+	    files=build/eco3/before_bench.f; \
+	    if [ $$size = 16 ]; then files=build/eco3/before_bench16.f; fi; \
+	    for test in $(ECO3_BEFORE_TESTS); do \
+	        log=$(WDP_ROOT)/build/eco3/before_bench4_$$size/$$test.log; \
+	        if $(MAKE) --no-print-directory -C $(WDP_ROOT) bench-4state BENCH4_FILES=$$files \
+	            BENCH4_DIR=build/eco3/before_bench4_$$size BENCH4_TESTS=$$test; then \
+	            echo "eco3-bench-before: FAIL $$test passes on the release 2.1 RTL with $$size entries"; status=1; \
+	        elif ! grep -q "^run $$test ended" $$log || ! grep -q "^PART .* FAILED" $$log; then \
+	            echo "eco3-bench-before: FAIL $$test failed in no part on the release 2.1 RTL with $$size entries"; status=1; \
+	        fi; \
+	    done; \
 	done; \
-	[ $$status -eq 0 ] && echo "eco3-bench-before: the new run fails on the release 2.1 RTL, as it must"; \
+	[ $$status -eq 0 ] && echo "eco3-bench-before: the new run fails on the release 2.1 RTL at 48 and 16 entries, as it must"; \
 	exit $$status
 
 eco3-ci: eco3-model-test eco3-bench eco3-bench-4state eco3-bench-before
@@ -324,7 +338,7 @@ eco3-picture:
 	test -f $(ECO3_PICTURE)
 	echo "eco3-picture: $(ECO3_PICTURE)"
 
-ECO3_MACRO_AREA     ?= 60 30.3 70 31.5
+ECO3_MACRO_AREA     ?= 112 28.6 122 31.6
 ECO3_MACRO_PICTURES := $(WDP_ROOT)/build/metal_eco3/macro_21.png $(WDP_ROOT)/build/metal_eco3/macro_24.png
 
 eco3-macro-pictures:

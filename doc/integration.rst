@@ -49,6 +49,12 @@ block in a narrower outline of about 4:3, for a narrower slot in the chip
 two. Release 2.2 is a metal-only ECO of the release 2.0 layout that adds the
 uncorrectable-error summary bits of ``STATUS`` and reads ``ID`` as
 0x5744_0002 (section 14). The compact derivative does not take the change.
+Release 2.3 is a metal-only ECO of the release 2.2 layout that mends three
+faults (section 15). Release 2.4 is a metal-only ECO of the release 2.1
+layout that mends the two of them that the derivative has, the count of
+``MRG_POISON`` and the block wires over the PHY macros (section 16). The
+chip takes release 2.3 in the 5:3 outline or release 2.4 in the compact
+outline.
 
 Figures in sections 4, 7 and 9 come from the release 2.0 layout and its
 recorded sign-off run (build of commit 0e24b0f, run record Release 2.0,
@@ -385,6 +391,10 @@ block.
 11 Release 2.1, the compact derivative
 ======================================
 
+The derivative is delivered as release 2.4, the release 2.1 layout changed
+on metal only (section 16). What this section says of the outline, pins,
+clock and power holds for both.
+
 Release 2.1 is the release 2.0 netlist from the same synthesis, laid out in
 a die of 190.782 x 139.320 um (26,579.7 um\ :sup:`2`, core
 188.622 x 137.160 um), 39.852 um narrower than release 2.0 and of the same
@@ -632,3 +642,59 @@ View                   Release 2.3 against release 2.2
   non-scan flops of release 2.2 are unchanged.
 - Power at the workload, setup and hold slack, static drop and cell area
   are given against release 2.2 in the run record Release 2.3.
+
+
+16 Release 2.4 for the integrator
+=================================
+
+Release 2.4 is the routed release 2.1 layout of the compact derivative
+changed on metal and vias only. Every cell, fill and tap cell keeps its
+master, place and orientation, and 4 spare cells take the change (Design
+Plan, section 7.6). It mends the two faults of section 15 that the
+derivative has: ``MRG_POISON`` no longer counts a merge whose old burst
+was uncorrectable (Interface Specification, sections 6.4 and 10.4), and no
+block wire lies over the PHY macros on M1 to M5 other than the pin
+connections. The ``UE_SEEN`` bits of ``STATUS`` and the ``ID`` value of
+releases 2.2 and 2.3 are not part of it: ``ID`` reads 0x5744_0001 and
+``STATUS`` bits 1 and 9 read 0 (Interface Specification, section 10.7).
+
+The chip's router must read the corrected PHY abstract
+(``phy_dfi_dp.lef`` of the hand-off, section 3). The GDS differs from that
+of release 2.1 on the layers below (``make gds-layers`` against the
+release 2.1 GDS, run record Release 2.4).
+
+================  ===============================================================
+Layers            Release 2.4 against release 2.1
+================  ===============================================================
+changed           V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 (12 masks)
+unchanged         every base layer up to V0, M1 (same geometry, 3 more shapes
+                  that overlap others), V7, M8, V8, M9, pins and labels
+================  ===============================================================
+
+The views change as listed below.
+
+=====================  ==========================================================
+View                   Release 2.4 against release 2.1
+=====================  ==========================================================
+``wdp.lef``            unchanged, byte for byte, the release 2.1 LEF
+``phy_dfi_dp.lef``     the corrected abstract (section 3)
+``wdp.v``              4 spare cells rewired and the D pins of both
+                       ``event_poison`` flops moved to new nets, no cell added,
+                       removed, resized or moved
+``wdp_*.lib``          new models from the ECO layout, ports within 0.8 ps of the
+                       flat layout at SS and 0.4 ps at FF
+``wdp.spef``           new extraction
+``wdp.gds``            new, on the masks above, with fixed dates (section 9)
+``wdp_*.sdc``          the same budgets, counted from another register near the
+                       mean clock arrival
+                       (``u_channel0.u_read_tracker.g_fifo[27].entry_q[1]``)
+``pin_order.txt``      unchanged
+``spare_cells.txt``    the 4 cells that release 2.4 uses are marked ``used``
+=====================  ==========================================================
+
+- The clock tree cells and the macro clock leads are release 2.1's, and
+  the new cells are combinational, so the scan chains are unchanged. The
+  router moved the wire of one clock net beside the rerouted nets (run
+  record Release 2.4, section 4.1).
+- Power at the workload, setup and hold slack, static drop and cell area
+  are given against release 2.1 in the run record Release 2.4.

@@ -81,6 +81,9 @@ ECO spares 2           ECO on extraction     -485.3    --        +75.0      --  
 2.3 trial 1            detailed route        --        --        --         --              32 router  --
 2.3 trial 2            sign-off, partial     +27.8     0         +9.8       --              0 router   --
 2.3 final (trial 3)    sign-off, full        +27.8     0         +9.8       --              0          9,321
+2.1, corrected PHY     sign-off, routing     --        --        --         --              156        --
+2.4 final              detailed route        --        --        --         --              0 router   --
+2.4 final              sign-off, full        +24.9     0         +11.1      --              0          9,312
 =====================  ====================  ========  ========  =========  ==============  =========  ==========
 
 The ECO rows on extraction give the worst setup and hold slack at the six
@@ -131,6 +134,12 @@ router markers between the grid's M5 and the new PHY obstruction, trial
 2's partial sign-off (slack, electrical, frozen, routing, equiv, macros)
 failed on one slew, and trial 3, built from commit 590c0b2, is the layout
 of the release.
+The rows of release 2.4 (24 December 2026, build folder
+``build/metal_eco3``) are recorded in ``metal_eco3.rst``: the release 2.1
+layout read with the corrected PHY abstract fails sign-off's routing
+check with 156 markers against the macros, and the one ECO layout, built
+from commit 79f2ca8 and signed off on the build of commit dc73d7b, is the
+layout of the release.
 
 2 Records
 =========
@@ -143,7 +152,8 @@ clocks, cell growth, spare cells and the three-cycle issue test in
 ``recovery.rst``, the 833 ps speed grade of release 2.0 in
 ``speed_grade.rst``, the compact derivative of release 2.1 in
 ``compact.rst``, the metal-only ECO of release 2.2 in ``metal_eco.rst``,
-that of release 2.3 in ``metal_eco2.rst``, and the releases in ``release.rst``. The survivors of
+that of release 2.3 in ``metal_eco2.rst``, that of release 2.4 on the
+derivative in ``metal_eco3.rst``, and the releases in ``release.rst``. The survivors of
 the mutant draw with seed 1221 and the bench parts that catch them are
 recorded in ``mutants.rst``.
 
@@ -216,7 +226,10 @@ left the rows of ``wdp`` unchanged. The rows of ``wdp-metal-eco`` come
 from the release 2.2 layout (run record Release 2.2, section 4.1), and
 those of ``wdp-metal-eco2`` from the release 2.3 layout (``make
 eco2-signoff SIGNOFF_ARGS=--record`` on the build of commit 590c0b2, 24
-December 2026; run record Release 2.3, section 4.1).
+December 2026; run record Release 2.3, section 4.1). The rows of
+``wdp-metal-eco3`` come from the release 2.4 layout (``make eco3-signoff
+SIGNOFF_ARGS=--record`` on the build of commit dc73d7b, 24 December 2026;
+run record Release 2.4, section 4.1).
 
 5 Sign-off from a clean checkout
 ================================

@@ -88,3 +88,21 @@ wdp-metal-eco2,setup_slack_ns,0.027825
 wdp-metal-eco2,synth_cells,50946
 wdp-metal-eco2,timed_endpoints,64286
 wdp-metal-eco2,wire_length_um,569813
+wdp-metal-eco3,bench_drain_bursts_per_cycle,0.5
+wdp-metal-eco3,bench_ingress_bursts_per_cycle,1
+wdp-metal-eco3,bench_mixed_ingress_bursts_per_cycle,0.883
+wdp-metal-eco3,bench_read_latency_cycles,5
+wdp-metal-eco3,bench_write_latency_cycles,5
+wdp-metal-eco3,cell_area_um2,9311.74
+wdp-metal-eco3,cell_power_mw,19.5742
+wdp-metal-eco3,core_area_um2,25871.4
+wdp-metal-eco3,die_area_um2,26579.7
+wdp-metal-eco3,excepted_endpoints,0
+wdp-metal-eco3,exceptions,2
+wdp-metal-eco3,hold_slack_ns,0.011139
+wdp-metal-eco3,period_ns,0.833
+wdp-metal-eco3,power_mw,146.373
+wdp-metal-eco3,setup_slack_ns,0.024899
+wdp-metal-eco3,synth_cells,50820
+wdp-metal-eco3,timed_endpoints,64282
+wdp-metal-eco3,wire_length_um,561957

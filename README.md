@@ -11,11 +11,66 @@ PHY DFI data-path macro with a (136,128) link code per byte lane on DMI.
 Read bursts come back link-checked, corrected and folded into the fabric
 code. The block has 52,201 cells at synthesis (release 2.0 synthesis, both
 layouts), 18 SRAMs and two PHY black boxes, one clock and a 32-bit register
-port. It is built in two outlines from the same netlist: release 2.0 in
-the 5:3 outline and its compact derivative, release 2.1, in an outline of
-about 4:3.
+port. It is built in two outlines from the same synthesis: the 5:3
+outline of release 2.0 and the compact outline of about 4:3 of release
+2.1. Each layout was then changed on metal only, to release 2.3 (by way of
+release 2.2) and to release 2.4, and the chip takes release 2.3 or
+release 2.4.
 
 ![Release 2.0 (left, 230.6 x 139.3 um) and release 2.1 (right, 190.8 x 139.3 um) at the same scale: register files, PHY macros on the south edge, clock wires](runs/compact_small.png)
+
+## Release 2.4
+
+Release 2.4 is the compact derivative of release 2.1 with the two faults
+of release 2.3's list that it keeps mended, in one metal-only ECO of the
+routed release 2.1 layout (`runs/metal_eco3.rst`):
+
+- a merge whose old burst was uncorrectable counted `MRG_POISON`, though
+  it writes no word; `event_poison` of both channels' merge units now
+  needs `!stage_failed_q[5]`, as in release 2.3;
+- the layout, routed against the old PHY abstract, had 291 shapes of 92
+  nets over the macros (M5 in the north pin rows, and an M4 wire on
+  `u_phy1`), which sign-off's routing check marks as 115 shorts on M5 and
+  one on M4 when it reads the corrected abstract. The release 2.4 layout
+  has no block wire over the macros on M1 to M5 other than pin
+  connections.
+
+The `UE_SEEN` bits and the `ID` value of releases 2.2 and 2.3 are not part
+of it (Interface Specification, section 10.7). The change stands as
+patches in `eco3/` on `rtl/`, `tb/` and `model/` at release 2.0 (`make
+eco3-src`); `make eco3-layout` builds the layout in `build/metal_eco3` from
+the release 2.1 layout, read with the corrected abstract, and `make
+eco3-signoff` signs it off under `signoff/wdp_metal_eco3.toml` (name
+`wdp-metal-eco3`) and runs the own checks. 4 spare cells take the change,
+no cell is added, removed, resized or moved, and 113 nets are routed
+again (plan 104, Design Plan, section 7.6), on twelve masks (V1 to M7).
+The bench run `poison_failed` fails on the release 2.1 RTL at 48 and 16
+tracker entries and passes on release 2.4 (`make eco3-bench-before` in
+CI); `check-macro-wires` fails on the release 2.1 DEF and passes on the
+release 2.4 DEF. The Integration Notes, section 16, say what the chip
+takes.
+
+The release 2.4 figures come from `make eco3-signoff SIGNOFF_ARGS=--record`
+on the build of commit dc73d7b, which ended SIGNOFF PASS (30 passed) with
+every own check passing (`runs/metal_eco3.rst`, section 4.1, and the
+`wdp-metal-eco3` rows of `runs/signoff.csv`): die 26,579.7 um2, setup
++24.9 ps, hold +31.0 ps at SS and +11.1 ps at FF, 146.4 mW at the workload
+(19.6 mW in standard cells), cell area 9,311.7 um2, static drop 2.01%,
+signal wire 561,957 um, 30 of 30 and 20 of 20 mutants caught.
+
+![Release 2.4: the used spares and the nets routed again](runs/metal_eco3.png)
+
+Open for release 2.4: no sign-off mutant falls on the changed term, so
+the failing bench run is the only evidence that the bench sees it;
+`FIRST_ERR` cannot show the fault (the counters do); `ID` stays
+0x5744_0001, so software cannot tell 2.4 from 2.1; the abstract's pin
+channels assume minimum-width PHY metal beside the pins; no ATPG run was
+made; the mask list was not minimized; the configuration of release 2.1
+(`signoff/wdp_compact.toml`) now fails sign-off's routing check on its own
+layout, which keeps the faults; and the items of release 2.1 below stand
+(`runs/metal_eco3.rst`, section 6). The release 2.1 files of the
+derivative (`flow/config_compact.mk`, `signoff/wdp_compact.toml`,
+`release/compact/`) stay, since release 2.4 is built on that layout.
 
 ## Release 2.3
 
@@ -70,7 +125,7 @@ Open for release 2.3: `FIRST_ERR` cannot show the `MRG_POISON` fault (the
 counters do); `ID` stays 0x5744_0002, so software cannot tell 2.3 from
 2.2; the abstract's pin channels assume minimum-width PHY metal beside the
 pins, which the PHY's own layout must confirm; the derivative 2.1 keeps
-all three faults (92 nets over its macros, two on M4); the configurations
+the faults, which release 2.4 mends (see above); the configurations
 of releases 2.0, 2.1 and 2.2 read the corrected abstract, so their full
 sign-off now fails the routing check on those wires (run record, section
 2); and the items of release 2.2 below stand except those
@@ -430,9 +485,9 @@ the macros as black boxes.
 | `constraints/` | SDC of the modes `func` and `shift` |
 | `flow/` | layout settings and hooks (floorplan, macros, pins, power grid, scan, ties, clock tree, spares, routing, views) |
 | `scripts/` | pin order, floorplan and hand-off checks, cell classes, the project's own sign-off checks |
-| `signoff/` | the sign-off configurations (`wdp.toml` for release 2.0, `wdp_compact.toml` for release 2.1, `wdp_metal_eco.toml` for release 2.2 and `wdp_metal_eco2.toml` for release 2.3, all including `wdp_common.toml`), locked limits and the list of open items |
-| `eco/`, `eco2/` | the patches of releases 2.2 and 2.3 on `rtl/`, `tb/` and `model/`, their spare-cell patches and design files |
-| `release/` | the released block LEF (unchanged since release 1.1), Liberty models and spare list of release 2.0, and in `release/compact/`, `release/metal_eco/` and `release/metal_eco2/` those of releases 2.1, 2.2 and 2.3 |
+| `signoff/` | the sign-off configurations (`wdp.toml` for release 2.0, `wdp_compact.toml` for release 2.1, `wdp_metal_eco.toml` for release 2.2, `wdp_metal_eco2.toml` for release 2.3 and `wdp_metal_eco3.toml` for release 2.4, all including `wdp_common.toml`), locked limits and the list of open items |
+| `eco/`, `eco2/`, `eco3/` | the patches of releases 2.2, 2.3 and 2.4 on `rtl/`, `tb/` and `model/`, their spare-cell patches and design files |
+| `release/` | the released block LEF (unchanged since release 1.1), Liberty models and spare list of release 2.0, and in `release/compact/`, `release/metal_eco/`, `release/metal_eco2/` and `release/metal_eco3/` those of releases 2.1, 2.2, 2.3 and 2.4 |
 | `runs/` | table and records of the runs |
 | `tools/` | everything that names a tool: synthesis script, make include, equivalence driver, versions |
 
@@ -443,8 +498,9 @@ is a required tool: only its verdict SIGNOFF PASS signs the block off.
 
 | Command | What it does |
 |---|---|
-| `make ci` (run by `.ci/run`) | specification tables, reference model tests, bench, coverage and mutants, four-state bench, the release 2.3 model tests and bench (also on the release 2.2 RTL, where its new runs must fail), the PHY abstract checks and their self-tests, and for each layout the flow through placement with its checks, equivalence and early sign-off |
+| `make ci` (run by `.ci/run`) | specification tables, reference model tests, bench, coverage and mutants, four-state bench, the release 2.3 and 2.4 model tests and benches (also on the release 2.2 and 2.1 RTL, where their new runs must fail), the PHY abstract checks and their self-tests, and for each layout the flow through placement with its checks, equivalence and early sign-off |
 | `make eco2-layout`, `make eco2-signoff` | the release 2.3 layout in `build/metal_eco2`, its hand-off views, sign-off and own checks (`make eco2-paths`, `eco2-picture`, `eco2-macro-pictures` read its results) |
+| `make eco3-layout`, `make eco3-signoff` | the release 2.4 layout in `build/metal_eco3` from the release 2.1 layout, its hand-off views, sign-off and own checks (`make eco3-paths`, `eco3-picture`, `eco3-macro-pictures` read its results) |
 | `make check-phy-abstract`, `make check-macro-wires` | the PHY abstract, and the block wires over the PHY macros in a DEF (`MACRO_WIRES_DEF`), with `-selftest` targets |
 | `make model` | the protocol models, outside CI |
 | `make signoff` | builds the layout from a clean checkout to GDS, writes the hand-off views, and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) |

@@ -466,7 +466,7 @@ derivative (run record Release 2.1, section 3).
   d8c3faaf...): the same outline, pins, pin order and supply straps.
 - The netlist, timing views (SS, TT, FF), SPEF, GDS and spare list are new,
   from a new synthesis and layout at 833 ps, and must be taken together
-  (run record Releases, section 4). The Liberty views are timed at 833 ps
+  (run record Releases, section 5). The Liberty views are timed at 833 ps
   and serve 937 ps as well (section 4).
 - The macro clock leads against the mean register arrival are those of
   release 1.3: the register files' pins stand 54.9 to 62.0 ps ahead of it
@@ -486,7 +486,7 @@ derivative (run record Release 2.1, section 3).
 - The block LEF is byte for byte that of releases 1.1 and 1.2 (sha256
   d8c3faaf...): the same outline, pins, pin order and supply straps.
 - The netlist, timing views (SS, TT, FF), SPEF, GDS and spare list are new
-  and must be taken together (run record Releases, section 5).
+  and must be taken together (run record Releases, section 6).
 - Each register file's ``rclk`` and ``wclk`` now pass a clock gate (ICGx4)
   driven by the port's enable, with ``scan_en`` as test enable, so an idle
   file sees no clock edge. The macro clock insertion is unchanged for the
@@ -553,7 +553,7 @@ View                   Release 2.2 against release 2.0
 =====================  ==========================================================
 
 - The chip takes the netlist, SPEF, GDS and Liberty views of release 2.2
-  together (run record Releases, section 2), and keeps the release 2.0
+  together (run record Releases, section 3), and keeps the release 2.0
   LEF and pin order.
 - The clock tree keeps its cells and places. The two new flops join leaf
   nets that clock registers only, and arrive 3.4 and 10.4 ps after the mean

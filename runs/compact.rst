@@ -120,16 +120,16 @@ The tree stage was run alone on trial A's placement with other cluster
 bounds, each judged by the clock group of the layout tool's power report
 on placement wires (9.11 mW for release 2.0, 9.95 mW for trial A):
 
-==================================  =============  ========  ===============  ============
+==================================  =============  =========  ===============  ============
 Tree arguments besides the skew     Clock buffers  Gate nets  Latency SS (ps)  Clock (mW)
-==================================  =============  ========  ===============  ============
-none (trial A)                      1,323          228       323.6-341.0      9.95
-span 60 um                          1,213          --        340.9-354.8      9.72
-span 90, 120, 200 or 300 um         1,164          121       314.9-337.0      9.45
-cluster size 30                     1,074          --        412.6-439.4      9.05
-span 120 um and cluster size 24     1,120          --        400.1-429.7      9.18
-release 2.0 with span 120 um        1,147          --        333.8-349.7      9.37
-==================================  =============  ========  ===============  ============
+==================================  =============  =========  ===============  ============
+none (trial A)                      1,323          228        323.6-341.0      9.95
+span 60 um                          1,213          --         340.9-354.8      9.72
+span 90, 120, 200 or 300 um         1,164          121        314.9-337.0      9.45
+cluster size 30                     1,074          --         412.6-439.4      9.05
+span 120 um and cluster size 24     1,120          --         400.1-429.7      9.18
+release 2.0 with span 120 um        1,147          --         333.8-349.7      9.37
+==================================  =============  =========  ===============  ============
 
 A cluster size of 30 saved the most but made the tree 90 ps longer, with
 more variation on every clock path, so it was not used. A span of 120 um
@@ -184,7 +184,7 @@ rebuilt the synthesis and both layouts in the same build folder, because a
 make file had been edited after the synthesis. The rebuild gave the same
 synthesis netlist (sha256 3d9dda06...) and the same final DEFs (9fd9dab0...
 and 2593310c...), so the run read files of the same content. The release
-run (run record Releases, section 3) repeats it from a clean checkout, with
+run (run record Releases, section 4) repeats it from a clean checkout, with
 the same final DEF and the same 15 hand-off views.
 
 The figures against release 2.0 (run record Release 2.0, section 3) are

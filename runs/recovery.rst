@@ -369,7 +369,7 @@ hold cells (t1b, t7) grew the tree or broke hold, and synthesis at high
 effort (t8, t9, t11) saved about 70 um2 of logic before layout but none
 after it, since repair and hold cells took it back. That candidate is the
 commit a6c98b3, whose release run failed on the area goal alone
-(``release.rst``, section 4).
+(``release.rst``, section 7).
 
 A fourth attempt found the cause in the cell set: the platform's bar on
 the weakest drive strengths made every gate one size larger than the

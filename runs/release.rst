@@ -2,7 +2,60 @@
 Releases
 ========
 
-1 Release 2.3
+1 Release 2.4
+=============
+
+Release 2.4 is the commit tagged ``v2.4`` (commit ddd145a): the metal-only
+ECO of the release 2.1 compact derivative, which the same checkout builds
+from the release 2.0 synthesis. In a fresh clone of that commit beside the
+lock folder, with an empty build folder, on 24 December 2026 (8 layout
+threads, sign-off ``-j 8``), ``make eco3-signoff SIGNOFF_ARGS=--release``
+built synthesis, the synthesis of the release 2.4 RTL, the release 2.1
+layout (its final DEF checked by its sha256, 2593310c...), the release 2.4
+ECO and its hand-off views, and ran the sign-off and the own checks in
+30.7 minutes:
+
+.. code-block:: text
+
+   PASS  goals        15 of 15 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS wdp-metal-eco3: 31 passed; not applicable: antenna, levels, faults
+   eco3-patch-check: the committed patch is the generated one
+   gds_layers: PASS base, pin and grid layers unchanged, 12 metal and via layers changed (V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7)
+   check-macro-wires: PASS .../metal_eco3/.../6_final.def: no regular-net shape on M1 to M5 over u_phy0, u_phy1 besides 1185 on their own pins (64006 nets read)
+   check-phy-abstract: PASS views/phy_dfi_dp.lef phy_dfi_dp: no minimum wire fits on M1, M2, M3, M4, M5 off the pins and strip footprints, and each of the 581 signal pins can be entered from the edge
+   own checks: all passed
+
+``make eco3-handoff-checks`` passed in the same clone. The release 2.4
+final DEF (864221ee...), database (f1bb13b4...) and GDS (5afafda3...)
+equal those of the recorded build (run record Release 2.4, section 4.1),
+and so do all 15 hand-off views. The manifest of release 2.4:
+
+=====================  =========  ================================================================
+File                   Bytes      SHA-256
+=====================  =========  ================================================================
+``phy_dfi_dp.lef``     118390     c3191abff58c6852763fd3d1f561aa95cf921ec6236410b201098a0c8ce22084
+``phy_dfi_dp_ff.lib``  9477       3e282d949817b3e6c0930dffa7a81a85993d5c7ac014735f42365ad9d0b3b762
+``phy_dfi_dp_ss.lib``  9540       f41357f78750bf6e35200abb3a209f1e6c1d517b910b680ffd10342a246de951
+``phy_dfi_dp_tt.lib``  9517       02e9352982449d4bb9bfd061938d06d8779858631115bccfb89921f170ce65a6
+``pin_order.txt``      35629      81656681d07fe9a0f9757d6525862fd08b2a697f43fb8868ae6103d243df2b32
+``spare_cells.txt``    46115      b3652864bdab1d46902629b770fd6f2970d483701e42a61cf9e6c279a9c5ebf6
+``wdp.gds``            95555700   5afafda3cb4f4a63cdffc558cb248ffa18c75ad174b165ae79303baa4572f240
+``wdp.lef``            322496     5941666b9b1b74d677e251b5d597a43c6632ab4e682305e8557ed6064f1617ea
+``wdp.spef``           80599331   984a5e75f18516d7e65c8b7944db5e0a6db550197dba5d9b7f22eb9ae9627c7a
+``wdp.v``              13040069   beaff199758c6a72d532ce15c76ef519e9cd8ff66e5354ee64efe7ef93849b8d
+``wdp_ff.lib``         3978322    07d1f976bd7a45c7c47486afe6ecedc59732f7fbb0467fd6fea7273c08a0ffd4
+``wdp_func.sdc``       667284     db982894d753e87e82328e4d72c7e169aa767f3371e3db982a236439f7610fee
+``wdp_shift.sdc``      667286     e49ebbdd743cec8dc43141a3624c55a8b2e21db81b89c9f1803305663ec0fcf4
+``wdp_ss.lib``         3923196    73e6fdd2a11382e5df03bb4822be96329210d3381f9f3941f55595ec44cb5d07
+``wdp_tt.lib``         4040277    2b365e6c8acaeef54ad78f4a754d98e3b3f5d11af1f3b6923117dcb45f3473ca
+=====================  =========  ================================================================
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed on the
+tagged commit in 14 min 49 s.
+
+
+2 Release 2.3
 =============
 
 Release 2.3 is the commit tagged ``v2.3`` (commit 4ef9b35): the metal-only
@@ -65,7 +118,7 @@ commit c818166 in 11 min 28 s; the tag differs from it only in the
 prerequisite above.
 
 
-2 Release 2.2
+3 Release 2.2
 =============
 
 Release 2.2 is the commit tagged ``v2.2`` (commit 127a4fe): release 2.0,
@@ -97,8 +150,8 @@ under the release bars, and every own check passed:
 
 Release 2.0 rebuilt byte for byte: its final DEF (9fd9dab0...), database
 (405a6dec...) and its 15 hand-off views equal those of the release 2.1 run
-(section 3). The derivative's final DEF (2593310c...) and 15 views equal
-those of section 3 too. The ECO's final DEF (63d2c4a7...), database
+(section 4). The derivative's final DEF (2593310c...) and 15 views equal
+those of section 4 too. The ECO's final DEF (63d2c4a7...), database
 (d1e7cc58...), GDS (09c96d39...) and 15 hand-off views equal those of the
 recorded ECO build (run record Release 2.2, section 4.1). The hand-off
 checks of the ECO views passed on that build at 833 ps. The ECO's manifest:
@@ -127,7 +180,7 @@ CI (``.ci/run`` on a clean clone of the tag, with an empty home folder)
 passed in 13 min 3 s.
 
 
-3 Release 2.1
+4 Release 2.1
 =============
 
 Release 2.1 is the commit tagged ``v2.1`` (commit c372d9f): release 2.0
@@ -192,7 +245,7 @@ same clone afterwards passed (``check_lef``, and ``check_liberty`` flat and
 model at SS and FF, at 833 ps).
 
 Release 2.0 rebuilt byte for byte: its final DEF (9fd9dab0...), database
-(405a6dec...) and all 15 hand-off views equal the manifest of section 4.
+(405a6dec...) and all 15 hand-off views equal the manifest of section 5.
 The derivative's final DEF (2593310c...), database (7094380c...) and all 15
 views equal those of the recorded build of run record Release 2.1, section
 3. The derivative's manifest:
@@ -218,7 +271,7 @@ File                   Bytes      SHA-256
 =====================  =========  ================================================================
 
 
-4 Release 2.0
+5 Release 2.0
 =============
 
 Release 2.0 is the commit tagged ``v2.0`` (commit bac5dc5), the 833 ps
@@ -297,7 +350,7 @@ the same final DEF and the same 15 views. It was moved because
 the tool include (commits 1d85a04 and 1907b89).
 
 
-5 Release 1.3
+6 Release 1.3
 =============
 
 Release 1.3 is the commit tagged ``v1.3`` (commit ddb6a36). ``make signoff
@@ -367,12 +420,12 @@ File                   Bytes      SHA-256
 The block LEF (d8c3faaf...) is the file of releases 1.1 and 1.2.
 
 
-6 Release 1.3, first candidate
+7 Release 1.3, first candidate
 ==============================
 
 This section records the first release 1.3 candidate, commit a6c98b3,
 which carried the tag ``v1.3`` until the area goal was met; release 1.3
-is the commit of section 5.
+is the commit of section 6.
 
 ``make signoff SIGNOFF_ARGS=--release`` was run once in a fresh clone of
 the commit a6c98b3, beside the lock folder, with an empty
@@ -429,10 +482,10 @@ File                   Bytes     SHA-256
 =====================  ========  ================================================================
 
 
-7 Release 1.2
+8 Release 1.2
 =============
 
-7.1 Run
+8.1 Run
 -------
 
 Release 1.2 is the commit tagged ``v1.2`` (commit 7a918bb). ``make signoff
@@ -473,7 +526,7 @@ gave SHA-256 4d584ab6... as in every rebuild since. The ECO layout is byte
 for byte that of the recorded run of commit f8c3e9c (run record ECO,
 section 6).
 
-7.2 Hand-off views
+8.2 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views of the ECO layout below with their
@@ -510,14 +563,14 @@ block LEF is byte for byte that of release 1.1 (SHA-256 d8c3faaf...).
     build/handoff/wdp_ss.lib              3864659  64d1785e14a8870252cb02f9ff6cc77586dd8483d02e55eb06c084bc2ea0e66b
     build/handoff/wdp_tt.lib              3943950  8f320ab37b5871e62c275f143db2942dac6a8147942b8af294788310e10e449b
 
-The release 1.1 manifest (section 8.2) still carries the GDS
+The release 1.1 manifest (section 9.2) still carries the GDS
 checksum of a file with its write time in it, which no rebuild reproduces.
 The hand-off checks (``make handoff-checks``) were run on these views in
 a scratch checkout of the same layout and passed (Integration Notes,
 section 9); they are not part of ``make signoff`` and were not run again
 in the release clone.
 
-7.3 Release bars
+8.3 Release bars
 ----------------
 
 No item was open: the only row of ``signoff/pending`` is the project's own
@@ -531,10 +584,10 @@ their LEF pins. Mutant 22 of the draw with seed 1221 still survives
 50.
 
 
-8 Release 1.1
+9 Release 1.1
 =============
 
-8.1 Run
+9.1 Run
 -------
 
 Release 1.1 is the commit tagged ``v1.1`` (commit c256287). ``make signoff
@@ -572,7 +625,7 @@ the block LEF that of release 1.0, although the 32 scan pins had moved
 with their chains' ends, so the README and the Integration Notes were
 corrected in commit c256287 and the release run was made again on it.
 
-8.2 Hand-off views
+9.2 Hand-off views
 ------------------
 
 ``make handoff`` wrote the views below with their manifest. The LEF and
@@ -611,7 +664,7 @@ the 32 scan pins.
     wdp_ss.lib              3865036  8668bd94293541e09196d7dc595b0ba9e60bfbe6fcf2d964ac3c701783ca843a
     wdp_tt.lib              3943318  0b5ee88af87247234e6e01eec1892fbe95a02e271ab2a661071af188522246fe
 
-8.3 Release bars
+9.3 Release bars
 ----------------
 
 As in release 1.0, no item was open: the only row of ``signoff/pending`` is
@@ -622,11 +675,11 @@ apply. The DRC deck ran on 68 of the die's 336 windows and took the
 register files and PHY macros as black boxes at their LEF pins.
 
 
-9 Release 1.0
-=============
+10 Release 1.0
+==============
 
-9.1 Run
--------
+10.1 Run
+--------
 
 Release 1.0 is the commit tagged ``v1.0`` (commit 0511f82). ``make signoff
 SIGNOFF_ARGS=--release`` was run in a fresh clone of that commit, beside
@@ -659,8 +712,8 @@ layout repeats: its final DEF is byte for byte the closure run's (SHA-256
 3cffb0bb...), and sign-off's record check held the release run within 2%
 of ``runs/signoff.csv``, with the same figures.
 
-9.2 Hand-off views
-------------------
+10.2 Hand-off views
+-------------------
 
 ``make handoff`` wrote the views below with their manifest. The LEF and
 Liberty checks (``make handoff-checks``) passed on them: every port on its
@@ -698,8 +751,8 @@ extracted layout. The released LEF, Liberty models and spare list in
     wdp_ss.lib              3862184  f36fa4f9db2640ed4e507673a5ba984b4cd512638f5b2e8d1c75186f50903ab8
     wdp_tt.lib              3837623  c5c83471b3866ee51dadcbfb183cee833aac5ae337e8f157263ad1730e5d2b79
 
-9.3 Release bars
-----------------
+10.3 Release bars
+-----------------
 
 With ``--release`` an open item fails the run, and none was open: the only
 row of ``signoff/pending`` is the project's own (the unconfirmed check

@@ -71,6 +71,12 @@ layout, which keeps the faults; and the items of release 2.1 below stand
 (`runs/metal_eco3.rst`, section 6). The release 2.1 files of the
 derivative (`flow/config_compact.mk`, `signoff/wdp_compact.toml`,
 `release/compact/`) stay, since release 2.4 is built on that layout.
+Release 2.4 is the commit tagged `v2.4` (ddd145a). Its release run on a
+clean checkout built the release 2.1 layout and release 2.4 from an empty
+build folder, ended SIGNOFF PASS `wdp-metal-eco3` under the release bars
+(31 passed) with every own check passing, and gave the recorded build's
+layout and 15 hand-off views byte for byte (`runs/release.rst`, section 1,
+added after the tag).
 
 ## Release 2.3
 
@@ -134,7 +140,7 @@ tagged `v2.3` (4ef9b35). Its release run on a clean checkout built releases
 2.0, 2.2 and 2.3 from an empty build folder, ended SIGNOFF PASS
 `wdp-metal-eco2` under the release bars with every own check passing, and
 gave the recorded build's layouts and 15 hand-off views byte for byte
-(`runs/release.rst`, section 1, added after the tag).
+(`runs/release.rst`, section 2, added after the tag).
 
 ## Release 2.2
 
@@ -184,7 +190,7 @@ below M5 was not tried); and the items of release 2.0 below stand
 (`runs/metal_eco.rst`, section 6). Release 2.2 is the commit tagged `v2.2` (127a4fe). Its release run on a
 clean checkout of that commit ended SIGNOFF PASS for all three
 configurations, with every own check passing (`runs/release.rst`,
-section 2, added after the tag).
+section 3, added after the tag).
 
 ## Release 2.1
 
@@ -230,7 +236,7 @@ configurations with 30 checks passed each, and every own check and
 hand-off check passed. Release 2.0 rebuilt from it with its final DEF and
 all 15 hand-off views byte for byte those of its release, and the
 derivative with those of its recorded build (`runs/release.rst`, section
-3, added after the tag). Release 2.0 is the commit tagged `v2.0`
+4, added after the tag). Release 2.0 is the commit tagged `v2.0`
 (bac5dc5).
 
 ## Targets and results
@@ -366,7 +372,7 @@ tagged `v2.0` (bac5dc5). Its release run, `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of that commit (23.5 minutes
 from an empty build folder), ended SIGNOFF PASS with 30 checks passed,
 every own check passed, and all 15 hand-off views equal to those of the
-recorded build byte for byte (`runs/release.rst`, section 4, added after
+recorded build byte for byte (`runs/release.rst`, section 5, added after
 the tag).
 
 
@@ -401,7 +407,7 @@ That run ended SIGNOFF PASS (29 checks passed), and every own check and
 hand-off check passed. A first release 1.3 candidate (commit a6c98b3, layout
 of commit 99004ee) missed the area goal with 9,677.5 um2 after three
 attempts, and its release run failed on that goal alone (`runs/release.rst`,
-section 6); the smaller gates met it (`runs/recovery.rst`, sections 2.9
+section 7); the smaller gates met it (`runs/recovery.rst`, sections 2.9
 and 3). The block LEF is byte for byte that of release 1.2; the netlist,
 timing views, SPEF and GDS are new (Integration Notes, section 13).
 
@@ -409,7 +415,7 @@ Release 1.3 is the commit tagged `v1.3` (ddb6a36). Its release run, `make
 signoff SIGNOFF_ARGS=--release` on a clean checkout of that commit (24.6
 minutes from an empty build folder), ended SIGNOFF PASS with 30 checks
 passed, every own check passed, and all 15 hand-off views equal to those
-of the recorded build byte for byte (`runs/release.rst`, section 5).
+of the recorded build byte for byte (`runs/release.rst`, section 6).
 
 A checkout of `v1.2` still builds both of its layouts, but its lock check
 now fails there: the lock holds the release 1.2 bench in `tb/`, and that
@@ -437,7 +443,7 @@ views are new, and setup slack went from +56.5 to +54.2 ps. The ECO, its
 trials and its checks are recorded in `runs/eco.rst`. Release 1.2 is the
 commit tagged `v1.2`; its release run, `make signoff
 SIGNOFF_ARGS=--release` on a clean checkout of that commit, is recorded in
-`runs/release.rst` (section 7), added after the tag.
+`runs/release.rst` (section 8), added after the tag.
 
 ### Release 1.1
 

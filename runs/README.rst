@@ -84,6 +84,9 @@ ECO spares 2           ECO on extraction     -485.3    --        +75.0      --  
 2.1, corrected PHY     sign-off, routing     --        --        --         --              156        --
 2.4 final              detailed route        --        --        --         --              0 router   --
 2.4 final              sign-off, full        +24.9     0         +11.1      --              0          9,312
+2.0, corrected PHY     sign-off, full        +25.7     0         +9.8       --              74         9,321
+2.1, corrected PHY     sign-off, full        +24.9     0         +11.1      --              156        9,312
+2.2, corrected PHY     sign-off, full        +27.9     0         +9.8       --              74         9,321
 =====================  ====================  ========  ========  =========  ==============  =========  ==========
 
 The ECO rows on extraction give the worst setup and hold slack at the six
@@ -140,6 +143,10 @@ layout read with the corrected PHY abstract fails sign-off's routing
 check with 156 markers against the macros, and the one ECO layout, built
 from commit 79f2ca8 and signed off on the build of commit dc73d7b, is the
 layout of the release.
+The rows of releases 2.0, 2.1 and 2.2 with the corrected PHY abstract (25
+December 2026, files of commit 21a77aa) are recorded in
+``open_routing.rst``; their DRC column gives the routing check's markers
+against the PHY macros, the only items open in those runs.
 
 2 Records
 =========
@@ -153,7 +160,9 @@ clocks, cell growth, spare cells and the three-cycle issue test in
 ``speed_grade.rst``, the compact derivative of release 2.1 in
 ``compact.rst``, the metal-only ECO of release 2.2 in ``metal_eco.rst``,
 that of release 2.3 in ``metal_eco2.rst``, that of release 2.4 on the
-derivative in ``metal_eco3.rst``, and the releases in ``release.rst``. The survivors of
+derivative in ``metal_eco3.rst``, the routing misses of releases 2.0,
+2.1 and 2.2 under the corrected PHY abstract in ``open_routing.rst``, and
+the releases in ``release.rst``. The survivors of
 the mutant draw with seed 1221 and the bench parts that catch them are
 recorded in ``mutants.rst``.
 

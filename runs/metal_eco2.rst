@@ -116,7 +116,9 @@ release 2.3 layout (section 4.1).
 The M4 markers are wires just outside ``u_phy1``'s west edge, within the
 spacing of the new M4 obstruction at the strip ends. The configurations of
 releases 2.0, 2.1 and 2.2 read the corrected abstract too, so their full
-sign-off now fails this check, as their layouts keep the fault.
+sign-off fails this check, as their layouts keep the fault; the markers are
+rows of ``signoff/pending``, and those runs end SIGNOFF OPEN
+(``open_routing.rst``).
 
 3 Patch and trials
 ==================
@@ -331,8 +333,9 @@ the release 2.2 model (12 failures).
 - The mask list was not minimized; a route kept below M5 was not tried.
 - The derivative of release 2.1 keeps all three faults (92 nets over its
   macros, section 2), and its sign-off configuration, like those of
-  releases 2.0 and 2.2, now fails sign-off's routing check with the
-  corrected abstract.
+  releases 2.0 and 2.2, ends SIGNOFF OPEN on sign-off's routing check with
+  the corrected abstract, each rule a row of ``signoff/pending``
+  (``open_routing.rst``).
 - As for release 2.2: DRC ran on 68 of 336 windows with the macros as black
   boxes, the register-file views are typical only, glitch power is left
   out, and 1,321 RTL compare points rest on random cycles.

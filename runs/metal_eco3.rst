@@ -261,7 +261,9 @@ gate-level runs 20 of 20 items.
 - The mask list was not minimized; a route kept below M5 was not tried.
 - The configuration of release 2.1 (``signoff/wdp_compact.toml``) reads the
   corrected abstract and fails the routing check on its layout (section
-  2), as do those of releases 2.0 and 2.2.
+  2), as do those of releases 2.0 and 2.2; the markers are rows of
+  ``signoff/pending``, and those runs end SIGNOFF OPEN
+  (``open_routing.rst``).
 - As for release 2.1: DRC ran on 56 of 280 windows with the macros as
   black boxes, the register-file views are typical only, glitch power is
   left out, and 1,320 RTL compare points rest on random cycles.

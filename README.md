@@ -19,6 +19,28 @@ release 2.4.
 
 ![Release 2.0 (left, 230.6 x 139.3 um) and release 2.1 (right, 190.8 x 139.3 um) at the same scale: register files, PHY macros on the south edge, clock wires](runs/compact_small.png)
 
+## Sign-off of the five configurations
+
+Each configuration signs off one layout, and all read the corrected PHY
+abstract. On the files of commit 21a77aa, built from an empty build
+folder (25 December 2026, `runs/open_routing.rst`):
+
+| Release | Command | Verdict | Open items |
+|---|---|---|---|
+| 2.3 (the chip's, 5:3) | `make eco2-signoff` | SIGNOFF PASS | none |
+| 2.4 (the chip's, compact) | `make eco3-signoff` | SIGNOFF PASS | none |
+| 2.0 | `make signoff` | SIGNOFF OPEN | routing: 74 markers against the PHY macros |
+| 2.1 | `make LAYOUT=compact signoff` | SIGNOFF OPEN | routing: 156 markers against the PHY macros |
+| 2.2 | `make eco-signoff` | SIGNOFF OPEN | routing: 74 markers against the PHY macros |
+
+The layouts of releases 2.0, 2.1 and 2.2 were routed against the release
+2.0 abstract and keep block wires over the macros (147 shapes of 48 nets
+in 2.0 and 2.2, 291 of 92 in 2.1). They stay as released, since releases
+2.3 and 2.4 are metal-only ECOs of them, so these routing items are misses
+of those releases, each rule a row of `signoff/pending` with its count;
+every other check passes on them. Releases 2.3 and 2.4 route those nets
+again and pass.
+
 ## Release 2.4
 
 Release 2.4 is the compact derivative of release 2.1 with the two faults
@@ -66,8 +88,9 @@ the failing bench run is the only evidence that the bench sees it;
 0x5744_0001, so software cannot tell 2.4 from 2.1; the abstract's pin
 channels assume minimum-width PHY metal beside the pins; no ATPG run was
 made; the mask list was not minimized; the configuration of release 2.1
-(`signoff/wdp_compact.toml`) now fails sign-off's routing check on its own
-layout, which keeps the faults; and the items of release 2.1 below stand
+(`signoff/wdp_compact.toml`) ends SIGNOFF OPEN on the routing check of its
+own layout, which keeps the wires over the macros (156 markers, rows of
+`signoff/pending`); and the items of release 2.1 below stand
 (`runs/metal_eco3.rst`, section 6). The release 2.1 files of the
 derivative (`flow/config_compact.mk`, `signoff/wdp_compact.toml`,
 `release/compact/`) stay, since release 2.4 is built on that layout.
@@ -133,8 +156,8 @@ counters do); `ID` stays 0x5744_0002, so software cannot tell 2.3 from
 pins, which the PHY's own layout must confirm; the derivative 2.1 keeps
 the faults, which release 2.4 mends (see above); the configurations
 of releases 2.0, 2.1 and 2.2 read the corrected abstract, so their full
-sign-off now fails the routing check on those wires (run record, section
-2); and the items of release 2.2 below stand except those
+sign-off ends SIGNOFF OPEN on the routing check of those wires, listed in
+`signoff/pending` (see Sign-off of the five configurations); and the items of release 2.2 below stand except those
 it closes (`runs/metal_eco2.rst`, section 6). Release 2.3 is the commit
 tagged `v2.3` (4ef9b35). Its release run on a clean checkout built releases
 2.0, 2.2 and 2.3 from an empty build folder, ended SIGNOFF PASS
@@ -275,6 +298,12 @@ failing test, for the release 1.2 check (folded into `rtl/` in release
 1.3) and for the clock gating of release 1.3 (`runs/README.rst`, section
 3). Releases 2.0 and 2.1 changed no RTL. The items below stay open or are
 known limits.
+
+- The layouts of releases 2.0, 2.1 and 2.2 keep block wires over the PHY
+  macros, and their sign-off ends SIGNOFF OPEN on the routing check: 74
+  markers for 2.0 and 2.2, 156 for 2.1, one row of `signoff/pending` for
+  each rule (see Sign-off of the five configurations, and
+  `runs/open_routing.rst`). The chip takes release 2.3 or 2.4.
 
 - Release 2.1 meets the standard-cell power goal with 0.43 mW to spare. Its
   tree takes a wider sink cluster span than the tree builder's own, chosen
@@ -509,8 +538,8 @@ is a required tool: only its verdict SIGNOFF PASS signs the block off.
 | `make eco3-layout`, `make eco3-signoff` | the release 2.4 layout in `build/metal_eco3` from the release 2.1 layout, its hand-off views, sign-off and own checks (`make eco3-paths`, `eco3-picture`, `eco3-macro-pictures` read its results) |
 | `make check-phy-abstract`, `make check-macro-wires` | the PHY abstract, and the block wires over the PHY macros in a DEF (`MACRO_WIRES_DEF`), with `-selftest` targets |
 | `make model` | the protocol models, outside CI |
-| `make signoff` | builds the layout from a clean checkout to GDS, writes the hand-off views, and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`) |
-| `make LAYOUT=compact ...` | any layout target for the release 2.1 derivative, in `build/compact` (`make LAYOUT=compact signoff` signs it off under `signoff/wdp_compact.toml`) |
+| `make signoff` | builds the release 2.0 layout from a clean checkout to GDS, writes the hand-off views, and runs the full sign-off and the project's own checks (`SIGNOFF_ARGS=--release` for the release bars, `--record` to write `runs/signoff.csv`); it ends SIGNOFF OPEN on the routing items of `signoff/pending` |
+| `make LAYOUT=compact ...` | any layout target for the release 2.1 derivative, in `build/compact` (`make LAYOUT=compact signoff` signs it off under `signoff/wdp_compact.toml` and ends SIGNOFF OPEN on the routing items of `signoff/pending`) |
 | `make grt`, `make class-paths-grt` | the flow up to global routing, and the worst path of each class on its routes |
 | `make layout-pair` | both final layouts at the same scale, with their density and congestion maps |
 | `make gate-enables`, `make final-picture` | the register-file clock gates' enable slack at SS at each gate's own clock arrival, and pictures of the final layout |
